@@ -9,7 +9,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SIGNOFF_CONFIG := signoff/$(FLOW_BLOCK).toml
 
 FLOW_ENV := BLOCK_DIR=flow/$(FLOW_BLOCK) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DIR=$(STAGE_DIR) \
-  THREADS=$(FLOW_THREADS) SDC_FILE=flow/constraints/func.sdc
+  THREADS=$(FLOW_THREADS) SDC_FILE=flow/constraints/func.sdc SHIFT_SDC_FILE=flow/constraints/shift.sdc
 OPENROAD := openroad -no_splash -exit
 
 # A stamp is rewritten only when its file's content changes, so a fresh checkout of the same sources rebuilds nothing.
@@ -33,7 +33,7 @@ FLOW_SETUP := flow/$(FLOW_BLOCK)/setup.tcl
 OPENROAD_COMMON := flow/lib/views.tcl flow/lib/rc.tcl flow/lib/checks.tcl flow/lib/scan.tcl $(FLOW_SETUP) \
   $(wildcard flow/constraints/*.sdc)
 
-.PHONY: platform synth floorplan place drop early check-floorplan test-withdrawn ci-flow
+.PHONY: platform synth floorplan place cts route final gds drop early check-floorplan test-withdrawn ci-flow
 
 platform: $(PLATFORM_DIR)/.done
 
@@ -79,6 +79,52 @@ $(STAGE_DIR)/3_place.odb: $(STAGE_DIR)/3_1_global_place.odb \
     $(call stamps,$(OPENROAD_COMMON) flow/lib/place.tcl flow/lib/report.tcl)
 	$(call run_stage,$(FLOW_ENV) $(OPENROAD) flow/lib/place.tcl,$(STAGE_DIR)/3_place.log)
 	@cat $(STAGE_DIR)/reports/3_place_metrics.txt
+
+cts: $(STAGE_DIR)/4_cts.odb
+
+$(STAGE_DIR)/4_1_cts.odb: $(STAGE_DIR)/3_place.odb \
+    $(call stamps,$(OPENROAD_COMMON) flow/lib/cts.tcl flow/lib/report.tcl flow/$(FLOW_BLOCK)/clock.tcl)
+	$(call run_stage,$(FLOW_ENV) $(OPENROAD) flow/lib/cts.tcl,$(STAGE_DIR)/4_1_cts.log)
+	@cat $(STAGE_DIR)/reports/4_1_cts_metrics.txt
+
+$(STAGE_DIR)/4_cts.odb: $(STAGE_DIR)/4_1_cts.odb $(call stamps,$(OPENROAD_COMMON) flow/lib/shift_hold.tcl flow/lib/report.tcl)
+	$(call run_stage,$(FLOW_ENV) $(OPENROAD) flow/lib/shift_hold.tcl,$(STAGE_DIR)/4_cts.log)
+	@cat $(STAGE_DIR)/reports/4_cts_metrics.txt
+
+route: $(STAGE_DIR)/5_2_route.odb
+
+$(STAGE_DIR)/5_1_grt.odb: $(STAGE_DIR)/4_cts.odb $(call stamps,$(OPENROAD_COMMON) flow/lib/global_route.tcl flow/lib/report.tcl)
+	$(call run_stage,$(FLOW_ENV) $(OPENROAD) flow/lib/global_route.tcl,$(STAGE_DIR)/5_1_grt.log)
+	@cat $(STAGE_DIR)/reports/5_1_grt_metrics.txt
+
+$(STAGE_DIR)/5_2_route.odb: $(STAGE_DIR)/5_1_grt.odb $(call stamps,$(OPENROAD_COMMON) flow/lib/detail_route.tcl)
+	$(call run_stage,$(FLOW_ENV) $(OPENROAD) flow/lib/detail_route.tcl,$(STAGE_DIR)/5_2_route.log)
+	@grep -E "Number of violations|DRT-0199" $(STAGE_DIR)/5_2_route.log | tail -n 1
+
+final: $(STAGE_DIR)/6_final.odb $(STAGE_DIR)/6_final.gds
+
+$(STAGE_DIR)/6_final.odb: $(STAGE_DIR)/5_2_route.odb $(call stamps,$(OPENROAD_COMMON) flow/lib/finish.tcl flow/lib/report.tcl)
+	$(call run_stage,$(FLOW_ENV) $(OPENROAD) flow/lib/finish.tcl,$(STAGE_DIR)/6_final.log)
+	@cat $(STAGE_DIR)/reports/6_final_metrics.txt
+
+# The layer properties list the LEFs relative to the DEF's folder, so the GDS is streamed from there.
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+gds: $(STAGE_DIR)/6_final.gds
+
+$(STAGE_DIR)/klayout.lyt: $(PLATFORM_DIR)/.done
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(GDS_LEFS) --reference-dir $(STAGE_DIR)
+
+# the kit's fakeram macros have no layout, so their cells stay empty
+$(STAGE_DIR)/6_final.gds: $(STAGE_DIR)/6_final.odb $(STAGE_DIR)/klayout.lyt
+	$(call run_stage,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(FLOW_BLOCK) \
+	  -rd in_def=$(STAGE_DIR)/6_final.def -rd in_files="$(GDS_CELLS)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(STAGE_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py,$(STAGE_DIR)/6_final_gds.log)
+	@if grep -q "ERROR" $(STAGE_DIR)/6_final_gds.log; then tail -n 20 $(STAGE_DIR)/6_final_gds.log; rm -f $@; exit 1; fi
 
 $(STAGE_DIR)/%.png: $(STAGE_DIR)/%.odb $(call stamps,flow/lib/image.tcl)
 	$(call run_stage,$(FLOW_ENV) IMAGE_DB=$*.odb IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \

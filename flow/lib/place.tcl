@@ -32,8 +32,12 @@ foreach port $held_inputs {
   $buffer setPlacementStatus PLACED
 }
 
+# Case analysis keeps repair_design off the test inputs' nets, and scan_en reaches every flop, so it is lifted for
+# the repair and set again after it.
+unset_case_analysis [get_ports $held_inputs]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports $held_inputs]
 repair_tie_fanout -separation 2 $tie_low_port
 repair_tie_fanout -separation 2 $tie_high_port
 

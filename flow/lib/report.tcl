@@ -1,4 +1,5 @@
-estimate_parasitics -placement
+if {![info exists parasitics]} { set parasitics -placement }
+if {$parasitics ne "extracted"} { estimate_parasitics $parasitics }
 set reports $out/reports
 file mkdir $reports
 

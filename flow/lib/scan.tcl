@@ -128,3 +128,88 @@ proc scan_stitch {chains special_clock buffer_name} {
     incr chain
   }
 }
+
+# Loads of a net, through any buffers that repair added on it.
+proc loads_through_buffers {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && ![string match scan_out_buffer_* [$inst getName]]} {
+      lappend loads {*}[loads_through_buffers [[$inst findITerm Y] getNet]]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Follow a chain from its scan input port to its output buffer, in shift order.
+proc chain_cells {block port} {
+  set net [[$block findBTerm $port] getNet]
+  set cells {}
+  while {1} {
+    set next {}
+    foreach iterm [loads_through_buffers $net] {
+      if {[[$iterm getMTerm] getName] eq "SI"} { lappend next [$iterm getInst] }
+      if {[string match scan_out_buffer_* [[$iterm getInst] getName]]} { return [list $cells $iterm] }
+    }
+    if {[llength $next] != 1} { utl::error FLW 4 "chain from $port forks or ends after [llength $cells] flops" }
+    lappend cells [lindex $next 0]
+    set net [[[lindex $next 0] findITerm QN] getNet]
+  }
+}
+
+# Drop a buffer that drives nothing any more, and then its driver if that drove only this one.
+proc remove_unloaded_buffers {net} {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [lindex [$net getITerms] 0]
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} return
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# After the clock tree, each chain visits the flops of one clock net together, so that a shift from one flop to the
+# next rarely crosses a skew and needs no hold buffer. Groups keep the order of their mean position along the chain.
+proc scan_reorder {chains} {
+  set block [ord::get_db_block]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    lassign [chain_cells $block "scan_in\[$chain\]"] cells out
+    if {[llength $cells] == 0} { utl::error FLW 3 "scan chain $chain has no flops" }
+
+    set groups {}
+    set index 0
+    foreach inst $cells {
+      set clock [[[$inst findITerm CLK] getNet] getName]
+      dict lappend groups $clock [list $inst $index]
+      incr index
+    }
+    set ranked {}
+    dict for {clock members} $groups {
+      set sum 0
+      foreach member $members { incr sum [lindex $member 1] }
+      lappend ranked [list [expr {double($sum) / [llength $members]}] [lmap member $members { lindex $member 0 }]]
+    }
+    set order {}
+    foreach group [lsort -real -index 0 $ranked] { lappend order {*}[lindex $group 1] }
+
+    set previous [[[lindex $cells 0] findITerm SI] getNet]
+    foreach inst $order {
+      set si [$inst findITerm SI]
+      set old [$si getNet]
+      $si disconnect
+      $si connect $previous
+      remove_unloaded_buffers $old
+      set previous [[$inst findITerm QN] getNet]
+    }
+    set old [$out getNet]
+    $out disconnect
+    $out connect $previous
+    remove_unloaded_buffers $old
+    utl::info FLW 5 "scan chain $chain: [llength $order] flops in [dict size $groups] clock groups"
+  }
+}

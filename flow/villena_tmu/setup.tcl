@@ -81,3 +81,19 @@ set drop_activity 0.2
 set drop_supply 0.7
 set drop_limit_pct 3.0
 set macro_power 1.5e-3
+
+# clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set hold_margin 10
+
+# routing
+set route_adjustments {M2-M7 0.25}
+set route_congestion_iterations 50
+set route_iterations 64
+
+# finishing
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

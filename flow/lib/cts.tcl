@@ -1,0 +1,36 @@
+source $::env(BLOCK_DIR)/setup.tcl
+source $::env(FLOW_DIR)/lib/views.tcl
+source $::env(FLOW_DIR)/lib/checks.tcl
+source $::env(FLOW_DIR)/lib/scan.tcl
+set out $::env(STAGE_DIR)
+set stage 4_1_cts
+set_thread_count $::env(THREADS)
+
+read_db $out/3_place.odb
+read_constraints $::env(SDC_FILE)
+source $::env(FLOW_DIR)/lib/rc.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $place_dont_use
+
+source $::env(BLOCK_DIR)/clock.tcl
+scan_reorder $scan_chains
+set_placement_padding -global -left $place_padding -right $place_padding
+detailed_placement
+
+# constraints again, now with the tree's latencies
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+estimate_parasitics -placement
+report_clock_latency -include_internal_latency > $out/reports/${stage}_latency.txt
+
+unset_dont_use $fast_cells
+repair_timing -setup -setup_margin $setup_margin {*}$repair_timing_limits
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+require_supplies
+
+source $::env(FLOW_DIR)/lib/report.tcl
+write_db $out/$stage.odb

@@ -1,0 +1,28 @@
+source $::env(BLOCK_DIR)/setup.tcl
+source $::env(FLOW_DIR)/lib/views.tcl
+source $::env(FLOW_DIR)/lib/checks.tcl
+set out $::env(STAGE_DIR)
+set stage 6_final
+set_thread_count $::env(THREADS)
+
+read_db $out/5_2_route.odb
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+require_supplies
+
+# written before extraction, which drops the router's patches
+write_db $out/$stage.odb
+write_def $out/$stage.def
+write_verilog $out/$stage.v
+
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out/$stage.spef
+foreach corner [dict keys $view_corners] {
+  read_spef -corner $corner $out/$stage.spef
+}
+set parasitics extracted
+source $::env(FLOW_DIR)/lib/report.tcl
