@@ -1260,6 +1260,26 @@ module tmu_tb;
       settle(24);
       expect_result("wrapped bins", w, 1, (62 + order[i]) % 64, 0, order[i]);
     end
+
+    // 128 bins over 64 segments: sources 64 apart share a segment, and a wildcard spans every segment
+    post_header(20, 20'h00045, 32'h0000_007A);
+    post_header(20, 20'h00005, 32'h0000_007B);
+    post_header(20, 20'h00085, 32'h0000_007C);
+    post_header(20, 20'h00043, 32'h0000_007D);
+    wait_headers();
+    run_cycles(24);
+    l = post_lookup(20, 20'h00085, 0, 0, 1);
+    settle(24);
+    expect_result("bins past the segment count, specific", l, 1, 1, 2, 20'h00085);
+    w = post_lookup(20, 0, 32'h0000_007D, 1, 0);
+    settle(24);
+    expect_result("bins past the segment count, wildcard by tag", w, 1, 63, 0, 20'h00043);
+    w = post_lookup(20, 0, 0, 1, 1);
+    settle(24);
+    expect_result("bins past the segment count, oldest", w, 1, 1, 0, 20'h00045);
+    l = post_lookup(20, 20'h00005, 32'h0000_007B, 0, 0);
+    settle(24);
+    expect_result("bins past the segment count, last", l, 1, 1, 1, 20'h00005);
   endtask
 
   task automatic case_same_edge();
@@ -1430,10 +1450,10 @@ module tmu_tb;
   task automatic test_directed();
     int comms[$];
     bit [15:0] rows[$];
-    comms = '{0, 10, 11, 12, 13, 15, 16, 17, 18, 19};
+    comms = '{0, 10, 11, 12, 13, 15, 16, 17, 18, 19, 20};
     rows = '{bin_row(1, 36, 0, 0), bin_row(1, 30, 0, 0), bin_row(1, 31, 0, 0), bin_row(1, 33, 0, 0),
              bin_row(1, 34, 1, 0), bin_row(1, 38, 1, 3), bin_row(1, 62, 2, 0), bin_row(1, 40, 4, 0),
-             bin_row(1, 57, 0, 0), bin_row(1, 58, 0, 0)};
+             bin_row(1, 57, 0, 0), bin_row(1, 58, 0, 0), bin_row(1, 60, 7, 0)};
     configure(comms, rows);
     run_cycles(10);
     case_bins();
