@@ -139,6 +139,8 @@ module tmu_tb;
   int lookups_blocked = 0;
   int core_edges_since_release = 0;
   bit check_release_timing = 1'b0;
+  int release_first = 4;
+  int release_last = 5;
   bit readies_up = 1'b0;
   bit traffic_on = 1'b0;
   longint header_waiting_since = 0;
@@ -217,13 +219,15 @@ module tmu_tb;
     if (started && core_edges_since_release == 0 && (ready_h || ready_l || valid_r))
       error($sformatf("hdr_ready %b lkp_ready %b res_valid %b during the core reset", ready_h, ready_l, valid_r));
     // the core leaves reset at the second or third edge after the release, and the readies rise one edge later
+    // (in test mode the pin itself releases the core at the first edge)
     if (!reset_n) readies_up = 1'b0;
     else if (check_release_timing && !readies_up) begin
       if (ready_h || ready_l || valid_r) begin
         readies_up = 1'b1;
-        if (!(ready_h && ready_l && !valid_r) || core_edges_since_release < 4 || core_edges_since_release > 5)
-          error($sformatf("hdr_ready %b lkp_ready %b res_valid %b first high at edge %0d after the core reset release, expected the readies at edge 4 or 5",
-                          ready_h, ready_l, valid_r, core_edges_since_release));
+        if (!(ready_h && ready_l && !valid_r) || core_edges_since_release < release_first ||
+            core_edges_since_release > release_last)
+          error($sformatf("hdr_ready %b lkp_ready %b res_valid %b first high at edge %0d after the core reset release, expected the readies at edge %0d to %0d",
+                          ready_h, ready_l, valid_r, core_edges_since_release, release_first, release_last));
       end else if (core_edges_since_release == 40) begin
         readies_up = 1'b1;
         error("hdr_ready and lkp_ready still low 40 edges after the core reset release");
@@ -653,6 +657,8 @@ module tmu_tb;
     #0.01;
     if (hdr_ready || lkp_ready || res_valid) error("ready or res_valid still high after the core reset asserted");
     #(length - 0.01);
+    release_first = test_mode ? 2 : 4;
+    release_last = test_mode ? 2 : 5;
     core_rst_n = 1'b1;
     core_reset_release.push_back($realtime);
   endtask
@@ -2046,6 +2052,26 @@ module tmu_tb;
       ring_transfer_reset(0, offset, model.bin[14] ^ 16'h0200);
       ring_transfer_reset(1, offset, model.bin[14] ^ 16'h0200);
     end
+
+    // test mode: the reset pins act without their synchronizers
+    test_mode = 1'b1;
+    run_cycles(4);
+    #(0.37);
+    core_reset_pulse(40.0);
+    settle(8);
+    reg_check_many('{14, 8'h23});
+    configure_one(14, bin_row(1, 48, 0, 0));
+    post_header(14, 20'h00009, 32'h0000_7777);
+    wait_headers();
+    run_cycles(20);
+    h = post_lookup(14, 20'h00009, 32'h0000_7777, 0, 0);
+    settle(8);
+    expect_result("test mode, traffic after the core reset", h, 1, 48, 0, 20'h00009);
+    ring_reset_pulse(40.0);
+    run_ring_cycles(OWN_SPACING);
+    reg_check(8'd14);
+    test_mode = 1'b0;
+    run_cycles(4);
   endtask
 
   // main
