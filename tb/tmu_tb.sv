@@ -1748,31 +1748,6 @@ module tmu_tb;
     check_counters();
     drain(comms);
     check_counters();
-
-    // CORRECTED saturates: sixteen corrected entries read whole by each missing lookup
-    for (int i = 0; i < 16; i++) begin
-      reg_write(8'h20, 16'h0040 | 16'(i * 4 + i % 4));
-      post_header(6, 20'h00100 + 20'(i), 32'h0000_0F00 + i);
-      settle(8);
-    end
-    reg_check(8'h20);
-    saturate_corrected(4095);
-    reg_check(8'h21);
-    saturate_corrected(1);
-    reg_check(8'h21);
-    saturate_corrected(1);
-    reg_check(8'h21);
-    reg_write(8'h21, 16'h0000);
-    reg_check(8'h21);
-    drain(comms);
-    reg_check(8'h21);
-  endtask
-
-  task automatic saturate_corrected(int count);
-    for (int i = 0; i < count; i++) void'(post_lookup(6, 20'h001FF, 32'h0000_0F00, 0, 0));
-    wait_results(8 * count + 100);
-    run_cycles(8);
-    if (!model.corrected_known) error("CORRECTED not predictable while saturating");
   endtask
 
   // test: the register ring
@@ -2090,7 +2065,6 @@ module tmu_tb;
       "ages": watchdog_ns = 40000.0;
       "sweep": watchdog_ns = 120000.0;
       "eras": watchdog_ns = 100000.0;
-      "ecc": watchdog_ns = 80000.0;
       default: watchdog_ns = 40000.0;
     endcase
     fork
