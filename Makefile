@@ -13,7 +13,7 @@ CONFIG := signoff/villena_tmu.toml
 
 help:
 	@echo "make test       unit benches and the sign-off function checks (lock, design, bench)"
-	@echo "make ci         everything CI runs: test, mutants, the flow through placement and its checks"
+	@echo "make ci         everything CI runs: test, mutants, coverage, the flow through placement and its checks"
 	@echo "make model      Murphi ordering models (outside CI)"
 	@echo "make signoff    the whole block to GDS and every sign-off check"
 
@@ -22,7 +22,7 @@ function:
 	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/function
 
 function-full:
-	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/function-full
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function-full
 
 smoke:
 	$(MAKE) -C tests/smoke BUILD=$(abspath $(BUILD))/smoke

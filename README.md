@@ -24,6 +24,8 @@ on its east side. The NIC carries four copies.
 | outline | 1.4 to 1, 56% starting utilization | core 250.99 x 179.28 um (1.40), 55.9% | place-02 |
 | SLVT share | at most 28% of cells | not measured yet | |
 | static IR drop | 3% per rail | 2.60% on VDD, 2.89% on VSS, estimated by `make drop` at an assumed activity of 0.2 (not the sign-off figure, not the workload's activity) | `runs/005-drop.rst` |
+| line and branch coverage, all bench runs together | at least 90% each | lines 100% (744 of 744), branches 99.7% (300 of 301). The one arm not reached is the saturation of the error counters at 0xFFFF, which needs 65,536 counted events, more than the 40 s of bench time allow. Two arms that no input reaches are excluded, with their reasons, in the sign-off configuration. | `signoff run signoff/villena_tmu.toml --only coverage -j 4` at commit efe91bc |
+| bench run time, twelve runs together | under 40 s | 32.2 s, and 38.3 s in an earlier run of the same sources on a busier machine | `signoff run signoff/villena_tmu.toml --only bench -j 4` at commit efe91bc |
 | sign-off | SIGNOFF PASS | not signed off; the whole `signoff` run has not been made | |
 
 The cell count is more than three times the estimate. The per-slot arrival
@@ -44,9 +46,10 @@ The test command, which CI runs:
     make ci
 
 It runs the unit benches, the smoke bench at 64 and 32 segments, the
-four-state reset check, the sign-off function checks (lock, design, bench and
-mutants), the withdrawn-macro test, and the flow through global placement
-with the floorplan check and `signoff run --early` on the placed database.
+four-state reset check, the sign-off function checks (lock, design, bench,
+mutants and coverage), the withdrawn-macro test, and the flow through global
+placement with the floorplan check and `signoff run --early` on the placed
+database.
 `make test` runs the quicker part, and `make model` runs the Murphi ordering
 models (outside CI, with the Debian package `rumur`).
 
@@ -60,7 +63,7 @@ models (outside CI, with the Debian package `rumur`).
 
 ## Status
 
-The RTL is complete at full size and passes all twelve bench runs and the
-mutant check. The design is placed on its floorplan but misses the placed
-timing target, the clock tree, routing and the whole sign-off run have not
-been made, and the RTL is not frozen. Open items stand in `signoff/pending`.
+The RTL is complete at full size and passes all twelve bench runs, the
+mutant check and the coverage check. The design is placed on its floorplan
+but misses the placed timing target, the clock tree, routing and the whole
+sign-off run have not been made, and the RTL is not frozen. Open items stand in `signoff/pending`.
