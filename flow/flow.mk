@@ -33,7 +33,8 @@ FLOW_SETUP := flow/$(FLOW_BLOCK)/setup.tcl
 OPENROAD_COMMON := flow/lib/views.tcl flow/lib/rc.tcl flow/lib/checks.tcl flow/lib/scan.tcl $(FLOW_SETUP) \
   $(wildcard flow/constraints/*.sdc)
 
-.PHONY: platform synth floorplan place drop early check-floorplan test-withdrawn ci-flow
+.PHONY: platform synth floorplan place drop early check-floorplan test-withdrawn ci-flow \
+  scan-shift test-scan-broken
 
 platform: $(PLATFORM_DIR)/.done
 
@@ -107,6 +108,34 @@ check-floorplan: $(CHECK_DB)
 	@grep -q "FLW-0061" $(STAGE_DIR)/check_broken.log && grep -q "FLW-0062" $(STAGE_DIR)/check_broken.log || \
 	  { echo "check-floorplan failed the broken database for another reason"; tail -n 20 $(STAGE_DIR)/check_broken.log; exit 1; }
 	@echo "check-floorplan rejects the broken copy"
+
+# Checks of the finished layout, on 6_final unless another stage is named. They run on at most CHECK_THREADS threads.
+FINAL_STAGE ?= 6_final
+FINAL_DB := $(STAGE_DIR)/$(FINAL_STAGE).odb
+CHECK_THREADS ?= 4
+CHECK_ENV := $(FLOW_ENV) THREADS=$(CHECK_THREADS) SCAN_JOBS=$(CHECK_THREADS)
+
+scan-shift: $(FINAL_DB) $(PLATFORM_DIR)/.done
+	@$(CHECK_ENV) flow/lib/scan_shift.sh $(FINAL_DB) $(STAGE_DIR)/scan_shift/$(FINAL_STAGE)
+
+# A cut scan input must stop the trace, and a scan enable tied low must fail the shift.
+SCAN_BROKEN_DIR := $(STAGE_DIR)/scan_broken
+
+test-scan-broken: $(FINAL_DB) $(PLATFORM_DIR)/.done
+	@mkdir -p $(SCAN_BROKEN_DIR)
+	$(call run_stage,$(CHECK_ENV) CHECK_DB=$(FINAL_DB) BROKEN_DIR=$(SCAN_BROKEN_DIR) \
+	  $(OPENROAD) tests/cases/scan_broken.tcl,$(SCAN_BROKEN_DIR)/broken.log)
+	@for copy in link enable; do \
+	  if $(CHECK_ENV) flow/lib/scan_shift.sh $(SCAN_BROKEN_DIR)/$$copy.odb $(SCAN_BROKEN_DIR)/$$copy \
+	      > $(SCAN_BROKEN_DIR)/$$copy.log 2>&1; then \
+	    echo "scan-shift passed the $$copy copy"; exit 1; fi; \
+	done
+	@grep -q "FLW-0082" $(SCAN_BROKEN_DIR)/link/trace.log || \
+	  { echo "scan-shift failed the cut link for another reason"; tail -n 20 $(SCAN_BROKEN_DIR)/link.log; exit 1; }
+	@grep -q "^FAIL scan-shift: 1 of" $(SCAN_BROKEN_DIR)/enable/shift.log || \
+	  { echo "scan-shift failed the tied enable for another reason"; tail -n 20 $(SCAN_BROKEN_DIR)/enable.log; exit 1; }
+	@grep -h "FLW-0082\|^scan-shift: chain.* [1-9][0-9]* mismatches\|^FAIL" $(SCAN_BROKEN_DIR)/link/trace.log $(SCAN_BROKEN_DIR)/enable/shift.log
+	@echo "test-scan-broken: scan-shift rejects both broken copies"
 
 # The withdrawn macro must synthesize against the kit as shipped and fail against the project's platform.
 WITHDRAWN_DIR := $(BUILD)/withdrawn_macro
