@@ -34,7 +34,7 @@ OPENROAD_COMMON := flow/lib/views.tcl flow/lib/rc.tcl flow/lib/checks.tcl flow/l
   $(wildcard flow/constraints/*.sdc)
 
 .PHONY: platform synth floorplan place drop early check-floorplan test-withdrawn ci-flow \
-  scan-shift test-scan-broken
+  scan-shift test-scan-broken check-final
 
 platform: $(PLATFORM_DIR)/.done
 
@@ -99,7 +99,7 @@ early: $(CHECK_DB)
 
 check-floorplan: $(CHECK_DB)
 	$(call run_stage,$(FLOW_ENV) CHECK_DB=$(CHECK_DB) FLOORPLAN_DB=$(STAGE_DIR)/2_floorplan.odb $(OPENROAD) flow/lib/check_floorplan.tcl,$(STAGE_DIR)/check_floorplan.log)
-	@tail -n 1 $(STAGE_DIR)/check_floorplan.log
+	@grep "^check-floorplan:" $(STAGE_DIR)/check_floorplan.log
 	$(call run_stage,$(FLOW_ENV) CHECK_DB=$(CHECK_DB) BROKEN_DB=$(STAGE_DIR)/broken_floorplan.odb \
 	  $(OPENROAD) tests/cases/floorplan_broken.tcl,$(STAGE_DIR)/floorplan_broken.log)
 	@if $(FLOW_ENV) CHECK_DB=$(STAGE_DIR)/broken_floorplan.odb FLOORPLAN_DB=$(STAGE_DIR)/2_floorplan.odb $(OPENROAD) flow/lib/check_floorplan.tcl \
@@ -136,6 +136,12 @@ test-scan-broken: $(FINAL_DB) $(PLATFORM_DIR)/.done
 	  { echo "scan-shift failed the tied enable for another reason"; tail -n 20 $(SCAN_BROKEN_DIR)/enable.log; exit 1; }
 	@grep -h "FLW-0082\|^scan-shift: chain.* [1-9][0-9]* mismatches\|^FAIL" $(SCAN_BROKEN_DIR)/link/trace.log $(SCAN_BROKEN_DIR)/enable/shift.log
 	@echo "test-scan-broken: scan-shift rejects both broken copies"
+
+# utilization, SLVT share, macros, pin sides, layers and chains of the routed layout
+check-final: $(FINAL_DB)
+	$(call run_stage,$(CHECK_ENV) CHECK_DB=$(FINAL_DB) FLOORPLAN_DB=$(STAGE_DIR)/2_floorplan.odb CHECK_ROUTED=1 \
+	  $(OPENROAD) flow/lib/check_floorplan.tcl,$(STAGE_DIR)/check_$(FINAL_STAGE).log)
+	@grep "^check-final:" $(STAGE_DIR)/check_$(FINAL_STAGE).log
 
 # The withdrawn macro must synthesize against the kit as shipped and fail against the project's platform.
 WITHDRAWN_DIR := $(BUILD)/withdrawn_macro

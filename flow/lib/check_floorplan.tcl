@@ -1,5 +1,8 @@
 source $::env(BLOCK_DIR)/setup.tcl
 read_db $::env(CHECK_DB)
+# The finished layout is routed; a placed one must not be yet.
+set routed [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)}]
+set check [expr {$routed ? "check-final" : "check-floorplan"}]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -12,21 +15,49 @@ proc fail {id message} {
 }
 proc um {value} { return [format %.3f [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]] }
 
+# Cells with supply pins only, such as taps, fillers and decaps, count neither as area nor as cells.
+proc logic_cells {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} { lappend cells $inst; break }
+    }
+  }
+  return $cells
+}
+proc utilization {block} {
+  set area 0.0
+  foreach inst [logic_cells $block] {
+    set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+  }
+  set core [$block getCoreArea]
+  return [expr {$area / ([$core dx] * double([$core dy]))}]
+}
+
 # utilization at the floorplan, from its own database
 set floorplan [odb::dbDatabase_create]
 odb::read_db $floorplan $::env(FLOORPLAN_DB)
-set area 0.0
-foreach inst [[[$floorplan getChip] getBlock] getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] ne "CORE_WELLTAP"} {
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
-  }
-}
-set utilization [expr {$area / ([$core dx] * double([$core dy]))}]
+set utilization [utilization [[$floorplan getChip] getBlock]]
 set raised [expr {[$core dy] <= round(($core_min_height + 0.27) * $dbu)}]
 if {abs($utilization - $core_utilization) > 0.02 && !($raised && $utilization < $core_utilization)} {
   fail 60 [format "utilization at the floorplan is %.1f%%, not %.0f%%" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
 }
+puts [format "$check: utilization at the floorplan %.1f%%" [expr {100 * $utilization}]]
+puts [format "$check: utilization %.1f%%" [expr {100 * [utilization $block]}]]
+
+# SLVT share of the cells, against the specification's limit
+set fast_cell_limit 0.28
+set cells [logic_cells $block]
+set fast 0
+foreach inst $cells {
+  if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} { incr fast }
+}
+set share [expr {double($fast) / [llength $cells]}]
+if {$share > $fast_cell_limit} {
+  fail 66 [format "%.1f%% of the cells are SLVT, over %.0f%%" [expr {100 * $share}] [expr {100 * $fast_cell_limit}]]
+}
+puts [format "$check: SLVT share %.1f%%, %d of %d cells, limit %.0f%%" [expr {100 * $share}] $fast [llength $cells] \
+  [expr {100 * $fast_cell_limit}]]
 
 # macros: one column of tiles at the east edge, pins facing the channel, on the grids, with their keep-outs
 set site [[lindex [$block getRows] 0] getSite]
@@ -74,11 +105,14 @@ foreach inst [$block getInsts] {
     }
   }
 }
+puts "$check: macros [llength $macros] in [dict size $rows] tiles, MY on the west and R0 on the east of each"
 
 # pins on their edges and layers
+set placed_pins 0
 foreach {side layer pattern} $pin_sides {
   foreach bterm [$block getBTerms] {
     if {[[$bterm getNet] getSigType] in {POWER GROUND} || ![string match $pattern [$bterm getName]]} continue
+    incr placed_pins
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
         set edge [switch $side {
@@ -94,6 +128,11 @@ foreach {side layer pattern} $pin_sides {
     }
   }
 }
+set signal_pins [llength [lmap bterm [$block getBTerms] { expr {[[$bterm getNet] getSigType] in {POWER GROUND} ? [continue] : 1} }]]
+if {$placed_pins != $signal_pins} { fail 62 "[expr {$signal_pins - $placed_pins}] signal pins have no side" }
+set sides {}
+foreach {side layer pattern} $pin_sides { dict lappend sides "$side $layer" $pattern }
+puts "$check: pins $placed_pins of $signal_pins on their sides: [join [lmap {side patterns} $sides { join [list $side {*}$patterns] }] {; }]"
 
 # layers: signal pins up to the top routing layer, supply pins and mesh on M8 and M9 only
 set top_level [[[ord::get_db_tech] findLayer $signal_top_layer] getRoutingLevel]
@@ -108,11 +147,48 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+set routed_nets 0
+set signal_layers {}
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
-  if {$wire ne "NULL"} { fail 65 "signal net [$net getName] is already routed" }
+  if {$wire eq "NULL"} continue
+  if {!$routed} { fail 65 "signal net [$net getName] is already routed"; continue }
+  incr routed_nets
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getTechVia] getTopLayer]
+    } elseif {$op == $odb::dbWireDecoder_VIA} {
+      set layer [[$decoder getVia] getTopLayer]
+    } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+        $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_RECT]} {
+      set layer [$decoder getLayer]
+    } else {
+      continue
+    }
+    dict set signal_layers [$layer getName] 1
+    if {[$layer getRoutingLevel] > $top_level} { fail 65 "signal net [$net getName] is routed on [$layer getName]"; break }
+  }
 }
+if {$routed && !$routed_nets} { fail 65 "no signal net is routed" }
+set mesh {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} { dict set mesh [[$box getTechLayer] getName] 1 }
+    }
+  }
+}
+foreach layer {M8 M9} {
+  if {![dict exists $mesh $layer]} { fail 65 "no supply mesh on $layer" }
+}
+set signal_wiring "signal wiring on [join [lsort -dictionary [dict keys $signal_layers]] {, }] in $routed_nets nets"
+if {!$routed} { set signal_wiring "no signal wiring" }
+puts "$check: layers: $signal_wiring, supply pins on $supply_pin_layer,\
+  supply wiring on [join [lsort -dictionary [dict keys $mesh]] {, }]"
 
 # scan chains: scan_in[N] through SI and QN to scan_out[N], every scan flop once, ring_clk registers on the last chain
 set ring_cells {}
@@ -176,7 +252,8 @@ foreach inst [$block getInsts] {
   if {[regexp {^DFF[HL]Q} $master]} { fail 64 "[$inst getName] is a plain flop" }
 }
 
+puts "$check: scan [dict size $chained] flops on $scan_chains chains"
+
 if {$failures} {
-  utl::error FLW 69 "$failures floorplan checks failed"
+  utl::error FLW 69 "$failures $check checks failed"
 }
-puts "check-floorplan: [llength $macros] macros, [dict size $chained] scan flops on $scan_chains chains, utilization at the floorplan [format %.1f [expr {100 * $utilization}]]%"
