@@ -34,7 +34,7 @@ OPENROAD_COMMON := flow/lib/views.tcl flow/lib/rc.tcl flow/lib/checks.tcl flow/l
   $(wildcard flow/constraints/*.sdc)
 
 .PHONY: platform synth floorplan place drop early check-floorplan test-withdrawn ci-flow \
-  scan-shift test-scan-broken check-final
+  scan-shift test-scan-broken check-final clock-report
 
 platform: $(PLATFORM_DIR)/.done
 
@@ -142,6 +142,21 @@ check-final: $(FINAL_DB)
 	$(call run_stage,$(CHECK_ENV) CHECK_DB=$(FINAL_DB) FLOORPLAN_DB=$(STAGE_DIR)/2_floorplan.odb CHECK_ROUTED=1 \
 	  $(OPENROAD) flow/lib/check_floorplan.tcl,$(STAGE_DIR)/check_$(FINAL_STAGE).log)
 	@grep "^check-final:" $(STAGE_DIR)/check_$(FINAL_STAGE).log
+
+# Insertion delay and skew of each clock, one corner at a time. The final stage's own extraction is read where it
+# left one beside its database.
+CLOCK_REPORT := $(STAGE_DIR)/reports/$(FINAL_STAGE)_clocks.txt
+
+clock-report: $(FINAL_DB) $(PLATFORM_DIR)/.done
+	@mkdir -p $(dir $(CLOCK_REPORT))
+	@rm -f $(CLOCK_REPORT) $(CLOCK_REPORT).partial
+	@for corner in ss tt ff; do \
+	  $(CHECK_ENV) CLOCK_DB=$(FINAL_DB) CLOCK_CORNER=$$corner CLOCK_REPORT=$(CLOCK_REPORT).partial \
+	    CLOCK_SPEF=$(STAGE_DIR)/$(FINAL_STAGE).spef $(OPENROAD) flow/lib/clock_report.tcl \
+	    > $(STAGE_DIR)/clock_report_$$corner.log 2>&1 || { tail -n 20 $(STAGE_DIR)/clock_report_$$corner.log; exit 1; }; \
+	done
+	@mv $(CLOCK_REPORT).partial $(CLOCK_REPORT)
+	@cat $(CLOCK_REPORT)
 
 # The withdrawn macro must synthesize against the kit as shipped and fail against the project's platform.
 WITHDRAWN_DIR := $(BUILD)/withdrawn_macro
