@@ -22,7 +22,7 @@ on its east side. The NIC carries four copies.
 | hold at FF after placement | 0 | -0.009 ns at the macro inputs, before the clock tree and hold repair | `runs/005-drop.rst` |
 | cell count | about 50,000 (ceiling 100,000) | 162,905 after synthesis | synth-01 and place-02 |
 | outline | 1.4 to 1, 56% starting utilization | core 250.99 x 179.28 um (1.40), 55.9% | place-02 |
-| SLVT share | at most 28% of cells | not measured yet | |
+| SLVT share | at most 28% of cells | 1.0% (1,754 of 178,406 cells) after the clock tree; the final layout is not measured yet | run 006 |
 | static IR drop | 3% per rail | 2.60% on VDD, 2.89% on VSS, estimated by `make drop` at an assumed activity of 0.2 (not the sign-off figure, not the workload's activity) | `runs/005-drop.rst` |
 | sign-off | SIGNOFF PASS | not signed off; the whole `signoff` run has not been made | |
 
@@ -49,6 +49,15 @@ mutants), the withdrawn-macro test, and the flow through global placement
 with the floorplan check and `signoff run --early` on the placed database.
 `make test` runs the quicker part, and `make model` runs the Murphi ordering
 models (outside CI, with the Debian package `rumur`).
+
+The checks of the finished layout run on `6_final.odb`, or on the stage that
+`FINAL_STAGE` names. `make scan-shift` traces the sixteen scan chains in the
+database and shifts a sequence through all of them in a Verilator simulation
+of the netlist, and `make test-scan-broken` shows it rejecting a cut chain
+and a scan enable tied low. `make check-final` reports utilization, the SLVT
+share, the macros, the pin sides, the wiring layers and the chains, and
+`make clock-report` writes insertion delay and skew for each clock at SS, TT
+and FF. They use at most four threads (`CHECK_THREADS`).
 
 ## Documents
 
