@@ -33,8 +33,7 @@ FLOW_SETUP := flow/$(FLOW_BLOCK)/setup.tcl
 OPENROAD_COMMON := flow/lib/views.tcl flow/lib/rc.tcl flow/lib/checks.tcl flow/lib/scan.tcl $(FLOW_SETUP) \
   $(wildcard flow/constraints/*.sdc)
 
-.PHONY: platform synth floorplan place drop early check-floorplan test-withdrawn ci-flow \
-  scan-shift test-scan-broken check-final clock-report
+.PHONY: platform synth floorplan place drop early check-floorplan test-withdrawn ci-flow
 
 platform: $(PLATFORM_DIR)/.done
 
@@ -110,6 +109,7 @@ check-floorplan: $(CHECK_DB)
 	@echo "check-floorplan rejects the broken copy"
 
 # Checks of the finished layout, on 6_final unless another stage is named. They run on at most CHECK_THREADS threads.
+.PHONY: scan-shift test-scan-broken check-final clock-report
 FINAL_STAGE ?= 6_final
 FINAL_DB := $(STAGE_DIR)/$(FINAL_STAGE).odb
 CHECK_THREADS ?= 4
