@@ -144,7 +144,7 @@ early: $(CHECK_DB)
 
 check-floorplan: $(CHECK_DB)
 	$(call run_stage,$(FLOW_ENV) CHECK_DB=$(CHECK_DB) FLOORPLAN_DB=$(STAGE_DIR)/2_floorplan.odb $(OPENROAD) flow/lib/check_floorplan.tcl,$(STAGE_DIR)/check_floorplan.log)
-	@tail -n 1 $(STAGE_DIR)/check_floorplan.log
+	@grep "^check-floorplan:" $(STAGE_DIR)/check_floorplan.log
 	$(call run_stage,$(FLOW_ENV) CHECK_DB=$(CHECK_DB) BROKEN_DB=$(STAGE_DIR)/broken_floorplan.odb \
 	  $(OPENROAD) tests/cases/floorplan_broken.tcl,$(STAGE_DIR)/floorplan_broken.log)
 	@if $(FLOW_ENV) CHECK_DB=$(STAGE_DIR)/broken_floorplan.odb FLOORPLAN_DB=$(STAGE_DIR)/2_floorplan.odb $(OPENROAD) flow/lib/check_floorplan.tcl \
@@ -153,6 +153,56 @@ check-floorplan: $(CHECK_DB)
 	@grep -q "FLW-0061" $(STAGE_DIR)/check_broken.log && grep -q "FLW-0062" $(STAGE_DIR)/check_broken.log || \
 	  { echo "check-floorplan failed the broken database for another reason"; tail -n 20 $(STAGE_DIR)/check_broken.log; exit 1; }
 	@echo "check-floorplan rejects the broken copy"
+
+# Checks of the finished layout, on 6_final unless another stage is named. They run on at most CHECK_THREADS threads.
+.PHONY: scan-shift test-scan-broken check-final clock-report
+FINAL_STAGE ?= 6_final
+FINAL_DB := $(STAGE_DIR)/$(FINAL_STAGE).odb
+CHECK_THREADS ?= 4
+CHECK_ENV := $(FLOW_ENV) THREADS=$(CHECK_THREADS) SCAN_JOBS=$(CHECK_THREADS)
+
+scan-shift: $(FINAL_DB) $(PLATFORM_DIR)/.done
+	@$(CHECK_ENV) flow/lib/scan_shift.sh $(FINAL_DB) $(STAGE_DIR)/scan_shift/$(FINAL_STAGE)
+
+# A cut scan input must stop the trace, and a scan enable tied low must fail the shift.
+SCAN_BROKEN_DIR := $(STAGE_DIR)/scan_broken
+
+test-scan-broken: $(FINAL_DB) $(PLATFORM_DIR)/.done
+	@mkdir -p $(SCAN_BROKEN_DIR)
+	$(call run_stage,$(CHECK_ENV) CHECK_DB=$(FINAL_DB) BROKEN_DIR=$(SCAN_BROKEN_DIR) \
+	  $(OPENROAD) tests/cases/scan_broken.tcl,$(SCAN_BROKEN_DIR)/broken.log)
+	@for copy in link enable; do \
+	  if $(CHECK_ENV) flow/lib/scan_shift.sh $(SCAN_BROKEN_DIR)/$$copy.odb $(SCAN_BROKEN_DIR)/$$copy \
+	      > $(SCAN_BROKEN_DIR)/$$copy.log 2>&1; then \
+	    echo "scan-shift passed the $$copy copy"; exit 1; fi; \
+	done
+	@grep -q "FLW-0082" $(SCAN_BROKEN_DIR)/link/trace.log || \
+	  { echo "scan-shift failed the cut link for another reason"; tail -n 20 $(SCAN_BROKEN_DIR)/link.log; exit 1; }
+	@grep -q "^FAIL scan-shift: 1 of" $(SCAN_BROKEN_DIR)/enable/shift.log || \
+	  { echo "scan-shift failed the tied enable for another reason"; tail -n 20 $(SCAN_BROKEN_DIR)/enable.log; exit 1; }
+	@grep -h "FLW-0082\|^scan-shift: chain.* [1-9][0-9]* mismatches\|^FAIL" $(SCAN_BROKEN_DIR)/link/trace.log $(SCAN_BROKEN_DIR)/enable/shift.log
+	@echo "test-scan-broken: scan-shift rejects both broken copies"
+
+# utilization, SLVT share, macros, pin sides, layers and chains of the routed layout
+check-final: $(FINAL_DB)
+	$(call run_stage,$(CHECK_ENV) CHECK_DB=$(FINAL_DB) FLOORPLAN_DB=$(STAGE_DIR)/2_floorplan.odb CHECK_ROUTED=1 \
+	  $(OPENROAD) flow/lib/check_floorplan.tcl,$(STAGE_DIR)/check_$(FINAL_STAGE).log)
+	@grep "^check-final:" $(STAGE_DIR)/check_$(FINAL_STAGE).log
+
+# Insertion delay and skew of each clock, one corner at a time. The final stage's own extraction is read where it
+# left one beside its database.
+CLOCK_REPORT := $(STAGE_DIR)/reports/$(FINAL_STAGE)_clocks.txt
+
+clock-report: $(FINAL_DB) $(PLATFORM_DIR)/.done
+	@mkdir -p $(dir $(CLOCK_REPORT))
+	@rm -f $(CLOCK_REPORT) $(CLOCK_REPORT).partial
+	@for corner in ss tt ff; do \
+	  $(CHECK_ENV) CLOCK_DB=$(FINAL_DB) CLOCK_CORNER=$$corner CLOCK_REPORT=$(CLOCK_REPORT).partial \
+	    CLOCK_SPEF=$(STAGE_DIR)/$(FINAL_STAGE).spef $(OPENROAD) flow/lib/clock_report.tcl \
+	    > $(STAGE_DIR)/clock_report_$$corner.log 2>&1 || { tail -n 20 $(STAGE_DIR)/clock_report_$$corner.log; exit 1; }; \
+	done
+	@mv $(CLOCK_REPORT).partial $(CLOCK_REPORT)
+	@cat $(CLOCK_REPORT)
 
 # The withdrawn macro must synthesize against the kit as shipped and fail against the project's platform.
 WITHDRAWN_DIR := $(BUILD)/withdrawn_macro
