@@ -9,7 +9,7 @@ CONFIG := signoff/villena_tmu.toml
 -include flow/flow.mk
 -include model/model.mk
 
-.PHONY: help test ci function function-full unit smoke fourstate signoff
+.PHONY: help test ci function function-full unit smoke fourstate fourstate-final signoff
 
 help:
 	@echo "make test       unit benches and the sign-off function checks (lock, design, bench)"
@@ -30,6 +30,9 @@ smoke:
 fourstate:
 	$(MAKE) -C tests/fourstate run BUILD=$(abspath $(BUILD))/fourstate
 
+fourstate-final: $(STAGE_DIR)/6_final.odb
+	$(MAKE) -C tests/fourstate run BUILD=$(abspath $(BUILD))/fourstate NETLIST=$(abspath $(STAGE_DIR))/6_final.v
+
 unit:
 	$(MAKE) -C tests/unit BUILD=$(abspath $(BUILD))/unit
 
@@ -39,13 +42,13 @@ ci: unit smoke fourstate function-full test-withdrawn ci-flow
 
 # The whole block to GDS, then the sign-off command and the project's own checks on the final layout. Every check
 # runs, and the target fails at the end if any of them did.
-OWN_CHECKS := fourstate
+OWN_CHECKS := fourstate-final scan-shift test-scan-broken check-final clock-report
 signoff: final
 	@status=0; \
 	signoff run $(CONFIG) -j $(JOBS) --out $(BUILD)/signoff/whole > $(BUILD)/signoff_whole.log 2>&1 || status=1; \
 	tail -n 1 $(BUILD)/signoff_whole.log; \
 	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check CHECK_STAGE=6_final > $(BUILD)/own_$$check.log 2>&1; then \
+	  if $(MAKE) --no-print-directory $$check FINAL_STAGE=6_final > $(BUILD)/own_$$check.log 2>&1; then \
 	    echo "$$check: pass"; else echo "$$check: FAIL (see $(BUILD)/own_$$check.log)"; status=1; fi; \
 	done; \
 	exit $$status

@@ -84,7 +84,7 @@ Plan review
      - A 10 um channel between the macros of a tile is too small for the bank's logic and hold buffers.
      - medium
      - 16 um channels.
-     - Placement density around the tiles at global route.
+     - Global routing of run 007: the overflow lies in the segment array in the north half of the core, and none in the tile channels.
    * - DR-14
      - With the oldest entry in mid-row, a match in the first row read needs every row, giving 8 cycles.
      - medium

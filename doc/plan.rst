@@ -357,6 +357,34 @@ lane register and result queue entry. Their test enable is ``scan_en``.
 Scan uses ``SDFH`` flops in 16 chains, one of them for the ``ring_clk``
 flops, swapped in after synthesis and stitched by location after placement.
 
+Clock tree
+----------
+
+The tree of ``core_clk`` is built after placement with ``BUFx16f`` at the
+root and ``BUFx4`` to ``BUFx12`` below it, sinks clustered by 20 within
+40 um, and its wires estimated on M5. The tree builder balances the clock
+gates as sinks with their own insertion delay, so a gate's clock pin sits
+ahead of the flops that it drives by the gate and its subtree. An enable
+into a gate therefore has less of the cycle than a path between flops, and
+the gates with the largest fanout (one for each segment's state, 101 flops)
+are the furthest ahead.
+
+The macros are taken off the clock net before the tree is built and each is
+hung on the leaf net of the register tree nearest to its clock pin, so that
+the macros are clocked with the flops that drive and capture them. Left on
+the net, they would get a tree of their own with a different insertion
+delay.
+
+After the tree, each scan chain is reordered so that it visits the flops of
+one leaf or gated clock net together, in the order of their mean position
+along the chain. A shift between flops on one net sees no skew, so hold
+buffers are needed only where a chain passes from one net to the next.
+
+Timing is then repaired in the functional constraints at SS and FF, and
+hold once more in the shift constraints, because the functional ones hold
+``scan_en`` low and so leave the shift paths without a hold check on the
+scan input.
+
 Floorplan
 ---------
 

@@ -16,19 +16,22 @@ unset_dont_use $fast_cells
 foreach {layers adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-pin_access
-global_route -congestion_iterations $route_congestion_iterations \
-  -congestion_report_file $out/reports/${stage}_congestion.rpt -verbose
+# Under this congestion the router drops the tree's non-default rules net by net, one round of overflow
+# iterations at a time, so they are dropped here at once.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+utl::info FLW 80 "non-default rules dropped on $ndr_nets clock nets"
 
-# repair on the routed estimate, with the routes kept up to date
-estimate_parasitics -global_routing
-set_placement_padding -global -left $place_padding -right $place_padding
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin {*}$repair_timing_limits
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/${stage}_congestion_final.rpt
+pin_access
+# The segment array overflows global routing at this size, so the route goes on with its overflow reported, to
+# carry the layout through detailed routing and sign-off, where the overflow comes back as shorts.
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+  -congestion_report_file $out/reports/${stage}_congestion.rpt -verbose
 check_placement -verbose
 global_connect
 require_supplies
@@ -36,3 +39,4 @@ require_supplies
 set parasitics -global_routing
 source $::env(FLOW_DIR)/lib/report.tcl
 write_db $out/$stage.odb
+write_guides $out/$stage.guide

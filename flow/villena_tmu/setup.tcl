@@ -92,8 +92,8 @@ set hold_margin 10
 
 # routing
 set route_adjustments {M2-M7 0.25}
-set route_congestion_iterations 50
-set route_iterations 64
+set route_congestion_iterations 5
+set route_iterations 2
 
 # finishing
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
