@@ -198,3 +198,30 @@ routing. The route of the tree's database then took 7 minutes and ended at::
 with 3,359,038 um of wire. On the global routes' parasitics the design reads
 WNS -1.970 ns, TNS -3,849.6 ns at SS and hold -0.254 ns at FF, because the
 overflowing nets detour. No repair was run on the global route.
+
+Detailed routing
+----------------
+
+Detailed routing of the global route ran on 12 threads. Track assignment took
+2 minutes, and the first iteration grew to 36.7 GB at 20% after 19 minutes::
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 0 violations.
+       elapsed time = 00:09:06, memory = 21009.11 (MB).
+       Completing 20% with 0 violations.
+       elapsed time = 00:18:50, memory = 36708.37 (MB).
+
+The machine has 47 GB, so the run was stopped there. The design is not
+routed. Fewer threads would need less memory but take several hours for the
+first iteration alone, and the overflow would come back as shorts.
+
+The layout for the sign-off run
+-------------------------------
+
+To take the pass to a GDS and through the whole sign-off run, the global
+route's database was copied by hand in place of the detailed route
+(``cp 5_1_grt.odb 5_2_route.odb``) and the finishing stage was run on it
+(``make -o build/villena_tmu/5_2_route.odb build/villena_tmu/6_final.gds``).
+Its database, DEF, netlist and GDS hold the placed cells, the clock tree, the
+power grid and no signal wiring. The committed flow still runs the detailed
+route in that place.

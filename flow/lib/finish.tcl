@@ -18,11 +18,20 @@ write_verilog $out/$stage.v
 
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/$stage.spef
-foreach corner [dict keys $view_corners] {
-  read_spef -corner $corner $out/$stage.spef
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { incr routed }
 }
-set parasitics extracted
+if {$routed == 0} {
+  utl::warn FLW 90 "no signal net is routed, so no parasitics are extracted and the report uses the placement's"
+  set parasitics -placement
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $out/$stage.spef
+  foreach corner [dict keys $view_corners] {
+    read_spef -corner $corner $out/$stage.spef
+  }
+  set parasitics extracted
+}
 source $::env(FLOW_DIR)/lib/report.tcl
