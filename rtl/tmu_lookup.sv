@@ -19,7 +19,8 @@ module tmu_lookup #(
   input  logic [511:0]            bin_table,
 
   // summary
-  output logic [SEG_BITS-1:0]     lookup_read_segment,
+  output logic                    lookup_issue,
+  output logic [SEG_BITS-1:0]     lookup_issue_segment,
   input  logic [SLOTS-1:0]        lookup_read_valid,
   input  logic [ORDER_BITS-1:0]   lookup_read_order,
   input  logic [SEGMENTS*(1+ROW_BITS+ROWS)-1:0] row_maps,
@@ -139,6 +140,8 @@ module tmu_lookup #(
   logic [6:0]  head_offset;
   logic [6:0]  head_sum;
   logic [7:0]  head_range;
+  logic [3:0]  head_hash;
+  logic [SEGMENTS-1:0] head_in_range;
 
   assign head_handle = queue_head[31:0];
   assign head_source = queue_head[51:32];
@@ -151,6 +154,16 @@ module tmu_lookup #(
   assign head_offset = head_shifted[6:0] & ((7'd1 << head_bin[8:6]) - 7'd1);
   assign head_sum = {1'b0, head_bin[14:9]} + head_offset;
   assign head_range = ((8'd1 << head_bin[8:6]) > 8'(SEGMENTS)) ? 8'(SEGMENTS) : (8'd1 << head_bin[8:6]);
+  assign head_hash = head_tag[3:0] ^ head_tag[7:4] ^ head_tag[11:8] ^ head_tag[15:12] ^ head_tag[19:16] ^ head_tag[23:20] ^ head_tag[27:24] ^ head_tag[31:28];
+
+  // segments of the bin range, for the search's candidate mask
+  always_comb begin
+    for (int segment = 0; segment < SEGMENTS; segment++) begin
+      logic [SEG_BITS-1:0] distance;
+      distance = SEG_BITS'(segment) - head_bin[9 +: SEG_BITS];
+      head_in_range[segment] = head_bin[15] & ({{(8-SEG_BITS){1'b0}}, distance} < head_range);
+    end
+  end
 
   // decoded lookup
   typedef enum logic [1:0] {
@@ -170,9 +183,8 @@ module tmu_lookup #(
   logic                 stage_any_tag;
   logic                 stage_enable;
   logic [SEG_BITS-1:0]  stage_segment;
-  logic [SEG_BITS-1:0]  stage_base;
-  logic [7:0]           stage_range;
-  logic [3:0]           stage_hash;
+  logic [SEGMENTS-1:0]  stage_in_range;
+  logic [15:0]          stage_hash_select;
   logic [SEGMENTS-1:0]  stage_tried;
   logic [1:0]           stage_context;
   logic                 stage_leave;
@@ -289,9 +301,8 @@ module tmu_lookup #(
       stage_any_tag <= head_any_tag;
       stage_enable <= head_bin[15];
       stage_segment <= head_sum[SEG_BITS-1:0];
-      stage_base <= head_bin[9 +: SEG_BITS];
-      stage_range <= head_range;
-      stage_hash <= head_tag[3:0] ^ head_tag[7:4] ^ head_tag[11:8] ^ head_tag[15:12] ^ head_tag[19:16] ^ head_tag[23:20] ^ head_tag[27:24] ^ head_tag[31:28];
+      stage_in_range <= head_in_range;
+      stage_hash_select <= 16'd1 << head_hash;
     end
   end
 
@@ -354,15 +365,11 @@ module tmu_lookup #(
 
   always_comb begin
     for (int segment = 0; segment < SEGMENTS; segment++) begin
-      logic [SEG_BITS-1:0] distance;
-      logic in_range;
       logic admitted;
       logic held_here;
-      distance = SEG_BITS'(segment) - stage_base;
-      in_range = {{(8-SEG_BITS){1'b0}}, distance} < stage_range;
-      admitted = occupied[segment] & (stage_any_tag | bitmaps[segment*16 + stage_hash]);
+      admitted = occupied[segment] & (stage_any_tag | ((bitmaps[segment*16 +: 16] & stage_hash_select) != 16'd0));
       held_here = held_valid & held_candidate & (held_segment == SEG_BITS'(segment));
-      tree_candidates[segment] = stage_enable & in_range & (admitted | held_here) & ~stage_tried[segment];
+      tree_candidates[segment] = stage_in_range[segment] & (admitted | held_here) & ~stage_tried[segment];
     end
   end
 
@@ -399,17 +406,22 @@ module tmu_lookup #(
   assign issue_first_row = issue_map[MAP_BITS-1] ? issue_map[ROWS +: ROW_BITS] : '0;
   assign issue_rows = issue_map[ROWS-1:0];
 
-  // the snapshot of valid entries and queue order follows a cycle later, without the append of that edge
+  // the snapshot of valid entries and queue order is read over the next two cycles, without the append of the
+  // issue edge; removals in either cycle are masked, the first from a register
+  logic                snapshot_read;
   logic                snapshot_load;
   logic [1:0]          snapshot_context;
   logic [SEG_BITS-1:0] snapshot_segment;
+  logic [SLOTS-1:0]    snapshot_early_mask;
   logic [SLOTS-1:0]    snapshot_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      snapshot_read <= 1'b0;
       snapshot_load <= 1'b0;
     end else begin
-      snapshot_load <= issue;
+      snapshot_read <= issue;
+      snapshot_load <= snapshot_read;
     end
   end
 
@@ -420,10 +432,17 @@ module tmu_lookup #(
     end
   end
 
-  assign lookup_read_segment = snapshot_segment;
+  assign lookup_issue = issue;
+  assign lookup_issue_segment = issue_segment;
+
+  always_ff @(posedge clk) begin
+    snapshot_early_mask <= (((decision_segment == snapshot_segment) & decision_valid) ? decision_mask : '0)
+                           | ((stamp_write & (stamp_segment == snapshot_segment)) ? (SLOTS'(1) << stamp_slot) : '0);
+  end
+
   assign snapshot_valid = lookup_read_valid
-                          & ~(((decision_segment == snapshot_segment) & decision_valid) ? decision_mask : '0)
-                          & ~((stamp_write & (stamp_segment == snapshot_segment)) ? (SLOTS'(1) << stamp_slot) : '0);
+                          & ~snapshot_early_mask
+                          & ~(((decision_segment == snapshot_segment) & decision_valid) ? decision_mask : '0);
 
   // a held header that this lookup matches stays held until the lookup has decided
   assign issue_held = held_valid & (held_segment == issue_segment) & held_communicator_match & held_tag_match & held_source_match & ~(decision_valid & decision_consume) & ~issue_force_miss;

@@ -6,7 +6,8 @@ module tmu_summary #(
   localparam int ROWS = SLOTS / 4,
   localparam int ROW_BITS = SLOT_BITS - 2,
   localparam int COUNT_BITS = SLOT_BITS + 1,
-  localparam int ORDER_BITS = SLOTS * SLOT_BITS
+  localparam int ORDER_BITS = SLOTS * SLOT_BITS,
+  localparam int GROUPS = SEGMENTS / 8
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -51,7 +52,8 @@ module tmu_summary #(
   output logic [COUNT_BITS-1:0]   decided_read_count,
   output logic [15:0]             decided_read_bitmap,
 
-  input  logic [SEG_BITS-1:0]     lookup_read_segment,
+  input  logic                    lookup_issue,
+  input  logic [SEG_BITS-1:0]     lookup_issue_segment,
   output logic [SLOTS-1:0]        lookup_read_valid,
   output logic [ORDER_BITS-1:0]   lookup_read_order,
   output logic [SEGMENTS*(1+ROW_BITS+ROWS)-1:0] row_maps,
@@ -215,7 +217,65 @@ module tmu_summary #(
   assign decided_read_count = all_count[decided_read_segment*COUNT_BITS +: COUNT_BITS];
   assign decided_read_bitmap = all_bitmap[decided_read_segment*16 +: 16];
 
-  assign lookup_read_valid = all_valid[lookup_read_segment*SLOTS +: SLOTS];
-  assign lookup_read_order = all_order[lookup_read_segment*ORDER_BITS +: ORDER_BITS];
+  // the lookup port reads in the two cycles after the issue: the segment within its group of eight, then the group
+  logic [SEGMENTS-1:0]                lookup_select;
+  logic [GROUPS-1:0]                  lookup_group;
+  logic                               lookup_reading;
+  logic                               group_clk;
+  logic [GROUPS-1:0][SLOTS-1:0]       group_valid_next;
+  logic [GROUPS-1:0][ORDER_BITS-1:0]  group_order_next;
+  logic [GROUPS-1:0][SLOTS-1:0]       group_valid;
+  logic [GROUPS-1:0][ORDER_BITS-1:0]  group_order;
+
+  always_ff @(posedge clk) begin
+    lookup_select <= SEGMENTS'(1) << lookup_issue_segment;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_reading <= 1'b0;
+    end else begin
+      lookup_reading <= lookup_issue;
+    end
+  end
+
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      group_valid_next[group] = '0;
+      group_order_next[group] = '0;
+      for (int member = 0; member < 8; member++) begin
+        if (lookup_select[group*8 + member]) begin
+          group_valid_next[group] = group_valid_next[group] | all_valid[(group*8 + member)*SLOTS +: SLOTS];
+          group_order_next[group] = group_order_next[group] | all_order[(group*8 + member)*ORDER_BITS +: ORDER_BITS];
+        end
+      end
+    end
+  end
+
+  tmu_clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (lookup_reading),
+    .test_enable (scan_enable),
+    .gated_clk   (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
+    group_valid <= group_valid_next;
+    group_order <= group_order_next;
+    for (int group = 0; group < GROUPS; group++) begin
+      lookup_group[group] <= lookup_select[group*8 +: 8] != 8'd0;
+    end
+  end
+
+  always_comb begin
+    lookup_read_valid = '0;
+    lookup_read_order = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      if (lookup_group[group]) begin
+        lookup_read_valid = lookup_read_valid | group_valid[group];
+        lookup_read_order = lookup_read_order | group_order[group];
+      end
+    end
+  end
 
 endmodule

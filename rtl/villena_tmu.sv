@@ -195,7 +195,8 @@ module villena_tmu #(
   logic [ORDER_BITS-1:0]  decided_read_order;
   logic [COUNT_BITS-1:0]  decided_read_count;
   logic [15:0]            decided_read_bitmap;
-  logic [SEG_BITS-1:0]    lookup_read_segment;
+  logic                   lookup_issue;
+  logic [SEG_BITS-1:0]    lookup_issue_segment;
   logic [SLOTS-1:0]       lookup_read_valid;
   logic [ORDER_BITS-1:0]  lookup_read_order;
   logic [SEGMENTS*(1+ROW_BITS+ROWS)-1:0] row_maps;
@@ -267,7 +268,8 @@ module villena_tmu #(
     .decided_read_order   (decided_read_order),
     .decided_read_count   (decided_read_count),
     .decided_read_bitmap  (decided_read_bitmap),
-    .lookup_read_segment  (lookup_read_segment),
+    .lookup_issue         (lookup_issue),
+    .lookup_issue_segment (lookup_issue_segment),
     .lookup_read_valid    (lookup_read_valid),
     .lookup_read_order    (lookup_read_order),
     .row_maps             (row_maps),
@@ -425,7 +427,8 @@ module villena_tmu #(
     .lkp_ready               (lookup_ready),
     .lkp_fields              (lkp_data[90:0]),
     .bin_table               (bin_table),
-    .lookup_read_segment     (lookup_read_segment),
+    .lookup_issue            (lookup_issue),
+    .lookup_issue_segment    (lookup_issue_segment),
     .lookup_read_valid       (lookup_read_valid),
     .lookup_read_order       (lookup_read_order),
     .row_maps                (row_maps),
