@@ -24,9 +24,9 @@ module tmu_lookup #(
   input  logic [SLOTS-1:0]        lookup_read_valid,
   input  logic [ORDER_BITS-1:0]   lookup_read_order,
   input  logic [SEGMENTS*(1+ROW_BITS+ROWS)-1:0] row_maps,
-  input  logic                    stamp_write,
-  input  logic [SEG_BITS-1:0]     stamp_segment,
-  input  logic [SLOT_BITS-1:0]    stamp_slot,
+  input  logic                    append_write,
+  input  logic [SEG_BITS-1:0]     append_write_segment,
+  input  logic [1+ROW_BITS+ROWS-1:0] append_write_map,
   input  logic [SEGMENTS-1:0]     occupied,
   input  logic [SEGMENTS*16-1:0]  bitmaps,
 
@@ -402,17 +402,20 @@ module tmu_lookup #(
 
   logic [MAP_BITS-1:0] issue_map;
 
-  assign issue_map = row_maps[issue_segment*MAP_BITS +: MAP_BITS];
+  // an append reserved in the last cycle reaches the summary only at the next edge
+  assign issue_map = (append_write & (append_write_segment == issue_segment)) ? append_write_map : row_maps[issue_segment*MAP_BITS +: MAP_BITS];
   assign issue_first_row = issue_map[MAP_BITS-1] ? issue_map[ROWS +: ROW_BITS] : '0;
   assign issue_rows = issue_map[ROWS-1:0];
 
-  // the snapshot of valid entries and queue order is read over the next two cycles, without the append of the
-  // issue edge; removals in either cycle are masked, the first from a register
+  // the snapshot of valid entries and queue order is read over the next two cycles; the summary then holds every
+  // append before the issue cycle and none after, and the removals of the issue cycle and both read cycles are masked
   logic                snapshot_read;
   logic                snapshot_load;
   logic [1:0]          snapshot_context;
   logic [SEG_BITS-1:0] snapshot_segment;
   logic [SLOTS-1:0]    snapshot_early_mask;
+  logic [SLOTS-1:0]    previous_mask;
+  logic [SEG_BITS-1:0] previous_segment;
   logic [SLOTS-1:0]    snapshot_valid;
 
   always_ff @(posedge clk) begin
@@ -436,8 +439,13 @@ module tmu_lookup #(
   assign lookup_issue_segment = issue_segment;
 
   always_ff @(posedge clk) begin
+    previous_mask <= decision_valid ? decision_mask : '0;
+    previous_segment <= decision_segment;
+  end
+
+  always_ff @(posedge clk) begin
     snapshot_early_mask <= (((decision_segment == snapshot_segment) & decision_valid) ? decision_mask : '0)
-                           | ((stamp_write & (stamp_segment == snapshot_segment)) ? (SLOTS'(1) << stamp_slot) : '0);
+                           | ((previous_segment == snapshot_segment) ? previous_mask : '0);
   end
 
   assign snapshot_valid = lookup_read_valid

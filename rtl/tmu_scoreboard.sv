@@ -3,6 +3,9 @@ module tmu_scoreboard #(
   localparam int SEG_BITS = $clog2(SEGMENTS),
   localparam int SLOTS = 1024 / SEGMENTS,
   localparam int SLOT_BITS = $clog2(SLOTS),
+  localparam int ROWS = SLOTS / 4,
+  localparam int ROW_BITS = SLOT_BITS - 2,
+  localparam int MAP_BITS = 1 + ROW_BITS + ROWS,
   localparam int COUNT_BITS = SLOT_BITS + 1,
   localparam int ORDER_BITS = SLOTS * SLOT_BITS
 ) (
@@ -42,18 +45,22 @@ module tmu_scoreboard #(
   input  logic [COUNT_BITS-1:0]   decided_read_count,
   input  logic [15:0]             decided_read_bitmap,
 
-  // summary write ports
+  // summary write ports, registered
   output logic                    decided_write,
+  output logic [SEGMENTS-1:0]     decided_write_select,
   output logic [SLOTS-1:0]        decided_write_valid,
   output logic [ORDER_BITS-1:0]   decided_write_order,
   output logic [COUNT_BITS-1:0]   decided_write_count,
   output logic [15:0]             decided_write_bitmap,
 
   output logic                    append_write,
+  output logic [SEGMENTS-1:0]     append_write_select,
+  output logic [SEG_BITS-1:0]     append_write_segment,
   output logic [SLOTS-1:0]        append_write_valid,
   output logic [ORDER_BITS-1:0]   append_write_order,
   output logic [COUNT_BITS-1:0]   append_write_count,
   output logic [15:0]             append_write_bitmap,
+  output logic [MAP_BITS-1:0]     append_write_map,
 
   output logic                    stamp_write,
   output logic [SEG_BITS-1:0]     stamp_segment,
@@ -75,7 +82,20 @@ module tmu_scoreboard #(
   output logic [63:0]             access_data
 );
 
-  // both engines work from registered copies of their segment, read a cycle ahead with that edge's writes forwarded
+  // new state of the two engines' segments, written to the summary a cycle later
+  logic [SLOTS-1:0]      decided_result_valid;
+  logic [ORDER_BITS-1:0] decided_result_order;
+  logic [COUNT_BITS-1:0] decided_result_count;
+  logic [15:0]           decided_result_bitmap;
+  logic                  append_result;
+  logic [SLOTS-1:0]      append_result_valid;
+  logic [ORDER_BITS-1:0] append_result_order;
+  logic [COUNT_BITS-1:0] append_result_count;
+  logic [15:0]           append_result_bitmap;
+  logic [SEG_BITS-1:0]   decided_write_segment;
+
+  // both engines work from registered copies of their segment, read a cycle ahead; the summary lags the engines
+  // by two edges, so the results of this cycle and the registered writes are forwarded, newest first
   logic [SLOTS-1:0]      append_snapshot_valid;
   logic [ORDER_BITS-1:0] append_snapshot_order;
   logic [COUNT_BITS-1:0] append_snapshot_count;
@@ -89,12 +109,22 @@ module tmu_scoreboard #(
   assign decided_read_segment = decided_next_segment;
 
   always_ff @(posedge clk) begin
-    if (decided_write & (decided_segment == append_segment)) begin
+    if (decided_update & (decided_segment == append_segment)) begin
+      append_snapshot_valid <= decided_result_valid;
+      append_snapshot_order <= decided_result_order;
+      append_snapshot_count <= decided_result_count;
+      append_snapshot_bitmap <= decided_result_bitmap;
+    end else if (append_result) begin
+      append_snapshot_valid <= append_result_valid;
+      append_snapshot_order <= append_result_order;
+      append_snapshot_count <= append_result_count;
+      append_snapshot_bitmap <= append_result_bitmap;
+    end else if (decided_write & (decided_write_segment == append_segment)) begin
       append_snapshot_valid <= decided_write_valid;
       append_snapshot_order <= decided_write_order;
       append_snapshot_count <= decided_write_count;
       append_snapshot_bitmap <= decided_write_bitmap;
-    end else if (append_write) begin
+    end else if (append_write & (append_write_segment == append_segment)) begin
       append_snapshot_valid <= append_write_valid;
       append_snapshot_order <= append_write_order;
       append_snapshot_count <= append_write_count;
@@ -108,12 +138,22 @@ module tmu_scoreboard #(
   end
 
   always_ff @(posedge clk) begin
-    if (decided_write & (decided_segment == decided_next_segment)) begin
+    if (decided_update & (decided_segment == decided_next_segment)) begin
+      decided_snapshot_valid <= decided_result_valid;
+      decided_snapshot_order <= decided_result_order;
+      decided_snapshot_count <= decided_result_count;
+      decided_snapshot_bitmap <= decided_result_bitmap;
+    end else if (append_result & (append_segment == decided_next_segment)) begin
+      decided_snapshot_valid <= append_result_valid;
+      decided_snapshot_order <= append_result_order;
+      decided_snapshot_count <= append_result_count;
+      decided_snapshot_bitmap <= append_result_bitmap;
+    end else if (decided_write & (decided_write_segment == decided_next_segment)) begin
       decided_snapshot_valid <= decided_write_valid;
       decided_snapshot_order <= decided_write_order;
       decided_snapshot_count <= decided_write_count;
       decided_snapshot_bitmap <= decided_write_bitmap;
-    end else if (append_write & (append_segment == decided_next_segment)) begin
+    end else if (append_write & (append_write_segment == decided_next_segment)) begin
       decided_snapshot_valid <= append_write_valid;
       decided_snapshot_order <= append_write_order;
       decided_snapshot_count <= append_write_count;
@@ -175,18 +215,18 @@ module tmu_scoreboard #(
   assign append_slot = choice;
 
   always_comb begin
-    append_write_order = append_snapshot_order;
+    append_result_order = append_snapshot_order;
     for (int position = 0; position < SLOTS; position++) begin
       if (append_snapshot_count[SLOT_BITS-1:0] == SLOT_BITS'(position)) begin
-        append_write_order[position*SLOT_BITS +: SLOT_BITS] = choice;
+        append_result_order[position*SLOT_BITS +: SLOT_BITS] = choice;
       end
     end
   end
 
-  assign append_write = append_reserved;
-  assign append_write_valid = append_snapshot_valid | (SLOTS'(1) << choice);
-  assign append_write_count = append_snapshot_count + COUNT_BITS'(1);
-  assign append_write_bitmap = append_snapshot_bitmap | (16'd1 << append_hash);
+  assign append_result = append_reserved;
+  assign append_result_valid = append_snapshot_valid | (SLOTS'(1) << choice);
+  assign append_result_count = append_snapshot_count + COUNT_BITS'(1);
+  assign append_result_bitmap = append_snapshot_bitmap | (16'd1 << append_hash);
 
   // stamps follow one cycle after the reservation
   always_ff @(posedge clk) begin
@@ -242,23 +282,62 @@ module tmu_scoreboard #(
   assign kept_bitmap = decided_rebuild ? decided_bitmap : decided_snapshot_bitmap;
 
   always_comb begin
-    decided_write_order = closed_order;
-    decided_write_valid = remaining_valid;
-    decided_write_count = remaining;
-    decided_write_bitmap = (remaining == '0) ? 16'd0 : kept_bitmap;
+    decided_result_order = closed_order;
+    decided_result_valid = remaining_valid;
+    decided_result_count = remaining;
+    decided_result_bitmap = (remaining == '0) ? 16'd0 : kept_bitmap;
     if (same_segment) begin
       for (int position = 0; position < SLOTS; position++) begin
         if (remaining[SLOT_BITS-1:0] == SLOT_BITS'(position)) begin
-          decided_write_order[position*SLOT_BITS +: SLOT_BITS] = choice;
+          decided_result_order[position*SLOT_BITS +: SLOT_BITS] = choice;
         end
       end
-      decided_write_valid = remaining_valid | (SLOTS'(1) << choice);
-      decided_write_count = remaining + COUNT_BITS'(1);
-      decided_write_bitmap = ((remaining == '0) ? 16'd0 : kept_bitmap) | (16'd1 << append_hash);
+      decided_result_valid = remaining_valid | (SLOTS'(1) << choice);
+      decided_result_count = remaining + COUNT_BITS'(1);
+      decided_result_bitmap = ((remaining == '0) ? 16'd0 : kept_bitmap) | (16'd1 << append_hash);
     end
   end
 
-  assign decided_write = decided_update;
+  // write registers: the new state and a one-hot segment enable for each engine
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decided_write <= 1'b0;
+      decided_write_select <= '0;
+      append_write <= 1'b0;
+      append_write_select <= '0;
+    end else begin
+      decided_write <= decided_update;
+      decided_write_select <= decided_update ? (SEGMENTS'(1) << decided_segment) : '0;
+      append_write <= append_result;
+      append_write_select <= append_result ? (SEGMENTS'(1) << append_segment) : '0;
+    end
+  end
+
+  // row map of the registered append, for a lookup issue in the cycle before it lands
+  logic [ROWS-1:0] append_write_rows;
+
+  for (genvar row = 0; row < ROWS; row++) begin : gen_row
+    assign append_write_rows[row] = append_write_valid[row*4 +: 4] != 4'd0;
+  end
+
+  assign append_write_map = {1'b1, append_write_order[SLOT_BITS-1:2], append_write_rows};
+
+  // the data registers load every cycle and count only with their write flag
+  always_ff @(posedge clk) begin
+    decided_write_segment <= decided_segment;
+    decided_write_valid <= decided_result_valid;
+    decided_write_order <= decided_result_order;
+    decided_write_count <= decided_result_count;
+    decided_write_bitmap <= decided_result_bitmap;
+  end
+
+  always_ff @(posedge clk) begin
+    append_write_segment <= append_segment;
+    append_write_valid <= append_result_valid;
+    append_write_order <= append_result_order;
+    append_write_count <= append_result_count;
+    append_write_bitmap <= append_result_bitmap;
+  end
 
   // memory port: the write of a reservation wins the next cycle
   logic                 write_pending;

@@ -15,7 +15,7 @@ module tmu_summary #(
 
   // decision update, with a same-segment append folded in
   input  logic                    decided_write,
-  input  logic [SEG_BITS-1:0]     decided_segment,
+  input  logic [SEGMENTS-1:0]     decided_select,
   input  logic [SLOTS-1:0]        decided_valid,
   input  logic [ORDER_BITS-1:0]   decided_order,
   input  logic [COUNT_BITS-1:0]   decided_count,
@@ -23,7 +23,7 @@ module tmu_summary #(
 
   // append update
   input  logic                    append_write,
-  input  logic [SEG_BITS-1:0]     append_segment,
+  input  logic [SEGMENTS-1:0]     append_select,
   input  logic [SLOTS-1:0]        append_valid,
   input  logic [ORDER_BITS-1:0]   append_order,
   input  logic [COUNT_BITS-1:0]   append_count,
@@ -83,8 +83,8 @@ module tmu_summary #(
     logic segment_enable;
     logic segment_clk;
 
-    assign take_decided = decided_write & (decided_segment == segment);
-    assign take_append = append_write & (append_segment == segment) & ~take_decided;
+    assign take_decided = decided_select[segment];
+    assign take_append = append_select[segment] & ~take_decided;
     assign segment_enable = take_decided | take_append | ~rst_n;
 
     tmu_clock_gate u_gate (
@@ -189,7 +189,8 @@ module tmu_summary #(
     assign ages_next[segment*12 +: 12] = ((head_era == 2'd3) | head_age[11]) ? 12'd2048 : {1'b0, head_age[10:0]};
   end
 
-  // head ages for the tree, registered; they are a cycle behind whenever something changed at the last edge
+  // head ages for the tree, registered; they are a cycle behind whenever something changed at the last edge, and
+  // a registered write lands at the next edge
   logic changed;
 
   always_ff @(posedge clk) begin
@@ -204,7 +205,7 @@ module tmu_summary #(
     end
   end
 
-  assign ages_settled = ~changed;
+  assign ages_settled = ~changed & ~decided_write & ~append_write;
 
   // read ports
   assign append_read_valid = all_valid[append_read_segment*SLOTS +: SLOTS];

@@ -202,11 +202,15 @@ module villena_tmu #(
   logic [SEGMENTS*(1+ROW_BITS+ROWS)-1:0] row_maps;
 
   logic                   decided_write;
+  logic [SEGMENTS-1:0]    decided_write_select;
   logic [SLOTS-1:0]       decided_write_valid;
   logic [ORDER_BITS-1:0]  decided_write_order;
   logic [COUNT_BITS-1:0]  decided_write_count;
   logic [15:0]            decided_write_bitmap;
   logic                   append_write;
+  logic [SEGMENTS-1:0]    append_write_select;
+  logic [SEG_BITS-1:0]    append_write_segment;
+  logic [1+ROW_BITS+ROWS-1:0] append_write_map;
   logic [SLOTS-1:0]       append_write_valid;
   logic [ORDER_BITS-1:0]  append_write_order;
   logic [COUNT_BITS-1:0]  append_write_count;
@@ -239,13 +243,13 @@ module villena_tmu #(
     .rst_n                (core_reset_n),
     .scan_enable          (scan_en),
     .decided_write        (decided_write),
-    .decided_segment      (decided_segment),
+    .decided_select       (decided_write_select),
     .decided_valid        (decided_write_valid),
     .decided_order        (decided_write_order),
     .decided_count        (decided_write_count),
     .decided_bitmap       (decided_write_bitmap),
     .append_write         (append_write),
-    .append_segment       (append_segment),
+    .append_select        (append_write_select),
     .append_valid         (append_write_valid),
     .append_order         (append_write_order),
     .append_count         (append_write_count),
@@ -311,15 +315,19 @@ module villena_tmu #(
     .decided_read_count   (decided_read_count),
     .decided_read_bitmap  (decided_read_bitmap),
     .decided_write        (decided_write),
+    .decided_write_select (decided_write_select),
     .decided_write_valid  (decided_write_valid),
     .decided_write_order  (decided_write_order),
     .decided_write_count  (decided_write_count),
     .decided_write_bitmap (decided_write_bitmap),
     .append_write         (append_write),
+    .append_write_select  (append_write_select),
+    .append_write_segment (append_write_segment),
     .append_write_valid   (append_write_valid),
     .append_write_order   (append_write_order),
     .append_write_count   (append_write_count),
     .append_write_bitmap  (append_write_bitmap),
+    .append_write_map     (append_write_map),
     .stamp_write          (stamp_write),
     .stamp_segment        (stamp_segment),
     .stamp_slot           (stamp_slot),
@@ -432,9 +440,9 @@ module villena_tmu #(
     .lookup_read_valid       (lookup_read_valid),
     .lookup_read_order       (lookup_read_order),
     .row_maps                (row_maps),
-    .stamp_write             (stamp_write),
-    .stamp_segment           (stamp_segment),
-    .stamp_slot              (stamp_slot),
+    .append_write            (append_write),
+    .append_write_segment    (append_write_segment),
+    .append_write_map        (append_write_map),
     .occupied                (occupied),
     .bitmaps                 (bitmaps),
     .ages_settled            (ages_settled),
