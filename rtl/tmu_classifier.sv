@@ -13,6 +13,7 @@ module tmu_classifier #(
 
   output logic                append_valid,
   output logic [SEG_BITS-1:0] append_segment,
+  output logic [SEGMENTS-1:0] append_select,
   output logic [3:0]          append_hash,
   output logic [11:0]         append_arrival,
   output logic [1:0]          append_era,
@@ -26,6 +27,7 @@ module tmu_classifier #(
 
   output logic                held_valid,
   output logic [SEG_BITS-1:0] held_segment,
+  output logic [SEGMENTS-1:0] held_select,
   output logic [56:0]         held_envelope,
   input  logic                held_pinned,
   input  logic                held_consume,
@@ -40,6 +42,7 @@ module tmu_classifier #(
   logic        stage_valid;
   logic        stage_held;
   logic [SEG_BITS-1:0] stage_segment;
+  logic [SEGMENTS-1:0] stage_select;
   logic [3:0]  stage_hash;
   logic [56:0] stage_envelope;
   logic [6:0]  stage_check;
@@ -165,6 +168,7 @@ module tmu_classifier #(
   always_ff @(posedge clk) begin
     if (take) begin
       stage_segment <= segment;
+      stage_select <= SEGMENTS'(1) << segment;
       stage_hash <= hash;
       stage_envelope <= header;
       stage_check <= check;
@@ -179,12 +183,14 @@ module tmu_classifier #(
   assign append_valid = stage_ready & ~(stage_held & held_pinned);
   assign append_first = stage_ready & ~stage_held;
   assign append_segment = stage_segment;
+  assign append_select = stage_select;
   assign append_hash = stage_hash;
   assign append_arrival = stage_arrival;
   assign append_era = stage_era;
 
   assign held_valid = stage_held;
   assign held_segment = stage_segment;
+  assign held_select = stage_select;
   assign held_envelope = stage_envelope;
 
   // write data follows the reservation by one cycle

@@ -20,7 +20,7 @@ module tmu_lookup #(
 
   // summary
   output logic                    lookup_issue,
-  output logic [SEG_BITS-1:0]     lookup_issue_segment,
+  output logic [SEGMENTS-1:0]     lookup_issue_select,
   input  logic [SLOTS-1:0]        lookup_read_valid,
   input  logic [ORDER_BITS-1:0]   lookup_read_order,
   input  logic [SEGMENTS*(1+ROW_BITS+ROWS)-1:0] row_maps,
@@ -37,10 +37,12 @@ module tmu_lookup #(
   input  logic                    tree_done,
   input  logic                    tree_found,
   input  logic [SEG_BITS-1:0]     tree_winner,
+  input  logic [SEGMENTS-1:0]     tree_winner_select,
 
   // held header
   input  logic                    held_valid,
   input  logic [SEG_BITS-1:0]     held_segment,
+  input  logic [SEGMENTS-1:0]     held_select,
   input  logic [56:0]             held_envelope,
   output logic                    held_pinned,
   output logic                    held_consume,
@@ -71,6 +73,7 @@ module tmu_lookup #(
 
   // decision
   output logic [SEG_BITS-1:0]     decided_next_segment,
+  output logic [SEGMENTS-1:0]     decided_next_select,
   output logic                    decided_update,
   output logic [SEG_BITS-1:0]     decided_segment,
   output logic                    decided_remove,
@@ -183,6 +186,7 @@ module tmu_lookup #(
   logic                 stage_any_tag;
   logic                 stage_enable;
   logic [SEG_BITS-1:0]  stage_segment;
+  logic [SEGMENTS-1:0]  stage_select;
   logic [SEGMENTS-1:0]  stage_in_range;
   logic [15:0]          stage_hash_select;
   logic [SEGMENTS-1:0]  stage_tried;
@@ -301,6 +305,18 @@ module tmu_lookup #(
       stage_any_tag <= head_any_tag;
       stage_enable <= head_bin[15];
       stage_segment <= head_sum[SEG_BITS-1:0];
+      stage_select <= SEGMENTS'(1) << head_sum[SEG_BITS-1:0];
+    end
+  end
+
+  // the search fields matter only while the stage holds a wildcard lookup, so they load from the queue head in
+  // every other cycle and need not wait for the pop
+  logic search_fields_open;
+
+  assign search_fields_open = ~stage_valid | (stage_state == STAGE_SPECIFIC) | ((stage_state == STAGE_WAIT) & own_decision & ~decision_retry);
+
+  always_ff @(posedge clk) begin
+    if (search_fields_open) begin
       stage_in_range <= head_in_range;
       stage_hash_select <= 16'd1 << head_hash;
     end
@@ -368,7 +384,7 @@ module tmu_lookup #(
       logic admitted;
       logic held_here;
       admitted = occupied[segment] & (stage_any_tag | ((bitmaps[segment*16 +: 16] & stage_hash_select) != 16'd0));
-      held_here = held_valid & held_candidate & (held_segment == SEG_BITS'(segment));
+      held_here = held_valid & held_candidate & held_select[segment];
       tree_candidates[segment] = stage_in_range[segment] & (admitted | held_here) & ~stage_tried[segment];
     end
   end
@@ -381,6 +397,7 @@ module tmu_lookup #(
 
   // issue
   logic [SEG_BITS-1:0] issue_segment;
+  logic [SEGMENTS-1:0] issue_select;
   logic                issue_force_miss;
   logic                issue_wildcard;
   logic                credit;
@@ -392,6 +409,7 @@ module tmu_lookup #(
 
   assign issue_wildcard = stage_state != STAGE_SPECIFIC;
   assign issue_segment = issue_wildcard ? tree_winner : stage_segment;
+  assign issue_select = issue_wildcard ? tree_winner_select : stage_select;
   assign issue_force_miss = ~stage_enable | (issue_wildcard & ~tree_found);
   assign credit = ({1'b0, busy_count} + {3'd0, decision_valid & decision_result} + {1'b0, result_count}) < 4'd5;
   // a header accepted earlier than this lookup holds its slot only from the next edge
@@ -401,9 +419,19 @@ module tmu_lookup #(
   localparam int MAP_BITS = 1 + ROW_BITS + ROWS;
 
   logic [MAP_BITS-1:0] issue_map;
+  logic [MAP_BITS-1:0] summary_map;
+
+  always_comb begin
+    summary_map = '0;
+    for (int segment = 0; segment < SEGMENTS; segment++) begin
+      if (issue_select[segment]) begin
+        summary_map = summary_map | row_maps[segment*MAP_BITS +: MAP_BITS];
+      end
+    end
+  end
 
   // an append reserved in the last cycle reaches the summary only at the next edge
-  assign issue_map = (append_write & (append_write_segment == issue_segment)) ? append_write_map : row_maps[issue_segment*MAP_BITS +: MAP_BITS];
+  assign issue_map = (append_write & (append_write_segment == issue_segment)) ? append_write_map : summary_map;
   assign issue_first_row = issue_map[MAP_BITS-1] ? issue_map[ROWS +: ROW_BITS] : '0;
   assign issue_rows = issue_map[ROWS-1:0];
 
@@ -436,7 +464,7 @@ module tmu_lookup #(
   end
 
   assign lookup_issue = issue;
-  assign lookup_issue_segment = issue_segment;
+  assign lookup_issue_select = issue_select;
 
   always_ff @(posedge clk) begin
     previous_mask <= decision_valid ? decision_mask : '0;
@@ -578,24 +606,24 @@ module tmu_lookup #(
     end
   end
 
-
   logic                 first_found;
   logic                 first_unread;
-  logic [SLOT_BITS-1:0] first_slot;
   logic                 match_found;
   logic [SLOT_BITS-1:0] match_slot;
 
-  // everything but this row's lane results is worked out per position from flops, so the lanes enter late
-  logic [SLOTS-1:0] position_unread;
-  logic [SLOTS-1:0] position_matched_before;
-  logic [SLOTS-1:0] position_in_row;
-  logic [SLOTS-1:0] position_matched;
-  logic [3:0]       lane_hit;
+  // the walk is worked out from flops: the first position that stops it (unread, or the best match so far), and
+  // for each lane whether its slot in this row comes before that stop, before the best match and before the other
+  // lanes' slots; the lane results then only choose among the four lanes
+  logic [SLOTS-1:0]      position_unread;
+  logic [SLOTS-1:0]      position_matched_before;
+  logic [3:0][SLOTS-1:0] position_lane;
+  logic                  stop_found;
+  logic                  stop_unread;
+  logic [3:0]            lane_first;
+  logic [3:0]            lane_before_best;
+  logic [3:0][3:0]       lane_earlier;
 
   always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      lane_hit[lane] = lane_valid[lane] & (lane_match[lane] | lane_uncorrectable[lane]);
-    end
     for (int position = 0; position < SLOTS; position++) begin
       logic [SLOT_BITS-1:0] slot;
       logic present;
@@ -603,38 +631,54 @@ module tmu_lookup #(
       present = select_valid[slot];
       position_unread[position] = present & ~select_read[slot];
       position_matched_before[position] = present & decider_best & (slot == decider_best_slot);
-      position_in_row[position] = present & (ROW_BITS'(slot >> 2) == tag_row[2]);
-      position_matched[position] = position_matched_before[position] | (position_in_row[position] & lane_hit[slot[1:0]]);
+      for (int lane = 0; lane < 4; lane++) begin
+        position_lane[lane][position] = present & (slot[SLOT_BITS-1:2] == tag_row[2]) & (slot[1:0] == 2'(lane));
+      end
     end
   end
 
   always_comb begin
-    first_found = 1'b0;
-    first_unread = 1'b0;
-    first_slot = '0;
-    match_found = 1'b0;
-    match_slot = '0;
-    for (int position = SLOTS - 1; position >= 0; position--) begin
-      logic [SLOT_BITS-1:0] slot;
-      logic unread;
-      logic matched;
-      slot = select_order[position*SLOT_BITS +: SLOT_BITS];
-      unread = position_unread[position];
-      matched = position_matched[position];
-      if (unread | matched) begin
-        first_found = 1'b1;
-        first_unread = unread;
-        first_slot = slot;
+    logic [SLOTS-1:0]      stop_before;
+    logic [SLOTS-1:0]      best_before;
+    logic [3:0][SLOTS-1:0] lane_seen;
+    logic [3:0][SLOTS-1:0] lane_at;
+    stop_before[0] = 1'b0;
+    best_before[0] = 1'b0;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_seen[lane][0] = 1'b0;
+    end
+    for (int position = 1; position < SLOTS; position++) begin
+      stop_before[position] = stop_before[position-1] | position_unread[position-1] | position_matched_before[position-1];
+      best_before[position] = best_before[position-1] | position_matched_before[position-1];
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_seen[lane][position] = lane_seen[lane][position-1] | position_lane[lane][position-1];
       end
-      if (matched) begin
-        match_found = 1'b1;
-        match_slot = slot;
+    end
+    stop_found = 1'b0;
+    stop_unread = 1'b0;
+    for (int position = SLOTS - 1; position >= 0; position--) begin
+      if (position_unread[position] | position_matched_before[position]) begin
+        stop_found = 1'b1;
+        stop_unread = position_unread[position];
+      end
+    end
+    // positions past the count repeat slot 0, so only the first position of a slot counts
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_at[lane] = position_lane[lane] & ~lane_seen[lane];
+      lane_first[lane] = (lane_at[lane] & ~stop_before) != '0;
+      lane_before_best[lane] = (lane_at[lane] & ~best_before) != '0;
+      for (int other = 0; other < 4; other++) begin
+        lane_earlier[other][lane] = (lane_at[lane] & lane_seen[other]) != '0;
       end
     end
   end
 
+  logic [3:0]  lane_hit;
+  logic [3:0]  first_candidate;
+  logic [3:0]  match_candidate;
+  logic [3:0]  match_lane;
+  logic        first_in_row;
   logic        match_in_row;
-  logic [1:0]  match_lane;
   logic [19:0] match_source;
   logic        match_bad;
   logic        decide_hit;
@@ -644,10 +688,39 @@ module tmu_lookup #(
   logic [15:0] rebuilt_tags;
   logic [15:0] append_tag;
 
-  assign match_in_row = (match_slot >> 2) == SLOT_BITS'(tag_row[2]);
-  assign match_lane = match_slot[1:0];
-  assign match_source = match_in_row ? lane_source[match_lane*20 +: 20] : decider_best_source;
-  assign match_bad = match_in_row ? lane_uncorrectable[match_lane] : decider_best_bad;
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_hit[lane] = lane_valid[lane] & (lane_match[lane] | lane_uncorrectable[lane]);
+      first_candidate[lane] = lane_hit[lane] & lane_first[lane];
+      match_candidate[lane] = lane_hit[lane] & lane_before_best[lane];
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      match_lane[lane] = match_candidate[lane];
+      for (int other = 0; other < 4; other++) begin
+        if (other != lane) begin
+          match_lane[lane] = match_lane[lane] & ~(match_candidate[other] & lane_earlier[other][lane]);
+        end
+      end
+    end
+  end
+
+  assign first_in_row = first_candidate != 4'd0;
+  assign match_in_row = match_candidate != 4'd0;
+  assign first_found = first_in_row | stop_found;
+  assign first_unread = ~first_in_row & stop_unread;
+  assign match_found = match_in_row | (position_matched_before != '0);
+  assign match_slot = match_in_row ? {tag_row[2], match_lane[2] | match_lane[3], match_lane[1] | match_lane[3]} : decider_best_slot;
+
+  always_comb begin
+    match_source = match_in_row ? 20'd0 : decider_best_source;
+    match_bad = match_in_row ? 1'b0 : decider_best_bad;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (match_lane[lane]) begin
+        match_source = match_source | lane_source[lane*20 +: 20];
+        match_bad = match_bad | lane_uncorrectable[lane];
+      end
+    end
+  end
 
   assign decide_hit = first_found & ~first_unread & ~decider_force_miss;
   assign decide_end = ~first_found | decider_force_miss;
@@ -707,6 +780,7 @@ module tmu_lookup #(
 
   always_ff @(posedge clk) begin
     decided_next_segment <= decide ? following_segment : staying_segment;
+    decided_next_select <= decide ? (SEGMENTS'(1) << following_segment) : (SEGMENTS'(1) << staying_segment);
   end
   assign decided_update = decision_valid & (decision_remove | decision_rebuild);
   assign decided_segment = decision_segment;

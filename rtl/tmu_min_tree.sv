@@ -12,7 +12,8 @@ module tmu_min_tree #(
 
   output logic                   done,
   output logic                   found,
-  output logic [SEG_BITS-1:0]    winner
+  output logic [SEG_BITS-1:0]    winner,
+  output logic [SEGMENTS-1:0]    winner_select
 );
 
   localparam int NODE_BITS = 1 + 12 + SEG_BITS;
@@ -118,6 +119,7 @@ module tmu_min_tree #(
     if (stage_valid[2]) begin
       found <= level6[NODE_BITS-1];
       winner <= level6[SEG_BITS-1:0] + pointer;
+      winner_select <= SEGMENTS'(1) << (level6[SEG_BITS-1:0] + pointer);
     end
   end
 

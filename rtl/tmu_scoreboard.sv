@@ -33,13 +33,11 @@ module tmu_scoreboard #(
   input  logic [15:0]             decided_bitmap,
 
   // summary read ports
-  output logic [SEG_BITS-1:0]     append_read_segment,
   input  logic [SLOTS-1:0]        append_read_valid,
   input  logic [ORDER_BITS-1:0]   append_read_order,
   input  logic [COUNT_BITS-1:0]   append_read_count,
   input  logic [15:0]             append_read_bitmap,
 
-  output logic [SEG_BITS-1:0]     decided_read_segment,
   input  logic [SLOTS-1:0]        decided_read_valid,
   input  logic [ORDER_BITS-1:0]   decided_read_order,
   input  logic [COUNT_BITS-1:0]   decided_read_count,
@@ -104,9 +102,6 @@ module tmu_scoreboard #(
   logic [ORDER_BITS-1:0] decided_snapshot_order;
   logic [COUNT_BITS-1:0] decided_snapshot_count;
   logic [15:0]           decided_snapshot_bitmap;
-
-  assign append_read_segment = append_segment;
-  assign decided_read_segment = decided_next_segment;
 
   always_ff @(posedge clk) begin
     if (decided_update & (decided_segment == append_segment)) begin

@@ -40,20 +40,20 @@ module tmu_summary #(
   input  logic                    arrival_step,
 
   // read ports
-  input  logic [SEG_BITS-1:0]     append_read_segment,
+  input  logic [SEGMENTS-1:0]     append_read_select,
   output logic [SLOTS-1:0]        append_read_valid,
   output logic [ORDER_BITS-1:0]   append_read_order,
   output logic [COUNT_BITS-1:0]   append_read_count,
   output logic [15:0]             append_read_bitmap,
 
-  input  logic [SEG_BITS-1:0]     decided_read_segment,
+  input  logic [SEGMENTS-1:0]     decided_read_select,
   output logic [SLOTS-1:0]        decided_read_valid,
   output logic [ORDER_BITS-1:0]   decided_read_order,
   output logic [COUNT_BITS-1:0]   decided_read_count,
   output logic [15:0]             decided_read_bitmap,
 
   input  logic                    lookup_issue,
-  input  logic [SEG_BITS-1:0]     lookup_issue_segment,
+  input  logic [SEGMENTS-1:0]     lookup_issue_select,
   output logic [SLOTS-1:0]        lookup_read_valid,
   output logic [ORDER_BITS-1:0]   lookup_read_order,
   output logic [SEGMENTS*(1+ROW_BITS+ROWS)-1:0] row_maps,
@@ -208,15 +208,31 @@ module tmu_summary #(
   assign ages_settled = ~changed & ~decided_write & ~append_write;
 
   // read ports
-  assign append_read_valid = all_valid[append_read_segment*SLOTS +: SLOTS];
-  assign append_read_order = all_order[append_read_segment*ORDER_BITS +: ORDER_BITS];
-  assign append_read_count = all_count[append_read_segment*COUNT_BITS +: COUNT_BITS];
-  assign append_read_bitmap = all_bitmap[append_read_segment*16 +: 16];
-
-  assign decided_read_valid = all_valid[decided_read_segment*SLOTS +: SLOTS];
-  assign decided_read_order = all_order[decided_read_segment*ORDER_BITS +: ORDER_BITS];
-  assign decided_read_count = all_count[decided_read_segment*COUNT_BITS +: COUNT_BITS];
-  assign decided_read_bitmap = all_bitmap[decided_read_segment*16 +: 16];
+  // the engines' ports are selected by one-hot registers of their own
+  always_comb begin
+    append_read_valid = '0;
+    append_read_order = '0;
+    append_read_count = '0;
+    append_read_bitmap = '0;
+    decided_read_valid = '0;
+    decided_read_order = '0;
+    decided_read_count = '0;
+    decided_read_bitmap = '0;
+    for (int segment = 0; segment < SEGMENTS; segment++) begin
+      if (append_read_select[segment]) begin
+        append_read_valid = append_read_valid | all_valid[segment*SLOTS +: SLOTS];
+        append_read_order = append_read_order | all_order[segment*ORDER_BITS +: ORDER_BITS];
+        append_read_count = append_read_count | all_count[segment*COUNT_BITS +: COUNT_BITS];
+        append_read_bitmap = append_read_bitmap | all_bitmap[segment*16 +: 16];
+      end
+      if (decided_read_select[segment]) begin
+        decided_read_valid = decided_read_valid | all_valid[segment*SLOTS +: SLOTS];
+        decided_read_order = decided_read_order | all_order[segment*ORDER_BITS +: ORDER_BITS];
+        decided_read_count = decided_read_count | all_count[segment*COUNT_BITS +: COUNT_BITS];
+        decided_read_bitmap = decided_read_bitmap | all_bitmap[segment*16 +: 16];
+      end
+    end
+  end
 
   // the lookup port reads in the two cycles after the issue: the segment within its group of eight, then the group
   logic [SEGMENTS-1:0]                lookup_select;
@@ -229,7 +245,7 @@ module tmu_summary #(
   logic [GROUPS-1:0][ORDER_BITS-1:0]  group_order;
 
   always_ff @(posedge clk) begin
-    lookup_select <= SEGMENTS'(1) << lookup_issue_segment;
+    lookup_select <= lookup_issue_select;
   end
 
   always_ff @(posedge clk) begin

@@ -132,6 +132,7 @@ module villena_tmu #(
   // header classifier
   logic                append_valid;
   logic [SEG_BITS-1:0] append_segment;
+  logic [SEGMENTS-1:0] append_select;
   logic [3:0]          append_hash;
   logic [11:0]         append_arrival;
   logic [1:0]          append_era;
@@ -144,6 +145,7 @@ module villena_tmu #(
   logic                arrival_step;
   logic                held_valid;
   logic [SEG_BITS-1:0] held_segment;
+  logic [SEGMENTS-1:0] held_select;
   logic [56:0]         held_envelope;
   logic                held_pinned;
   logic                held_consume;
@@ -160,6 +162,7 @@ module villena_tmu #(
     .bin_table         (bin_table),
     .append_valid      (append_valid),
     .append_segment    (append_segment),
+    .append_select     (append_select),
     .append_hash       (append_hash),
     .append_arrival    (append_arrival),
     .append_era        (append_era),
@@ -171,6 +174,7 @@ module villena_tmu #(
     .arrival_step      (arrival_step),
     .held_valid        (held_valid),
     .held_segment      (held_segment),
+    .held_select       (held_select),
     .held_envelope     (held_envelope),
     .held_pinned       (held_pinned),
     .held_consume      (held_consume),
@@ -185,18 +189,17 @@ module villena_tmu #(
   logic                   decided_rebuild;
   logic [15:0]            decided_bitmap;
 
-  logic [SEG_BITS-1:0]    append_read_segment;
   logic [SLOTS-1:0]       append_read_valid;
   logic [ORDER_BITS-1:0]  append_read_order;
   logic [COUNT_BITS-1:0]  append_read_count;
   logic [15:0]            append_read_bitmap;
-  logic [SEG_BITS-1:0]    decided_read_segment;
+  logic [SEGMENTS-1:0]    decided_next_select;
   logic [SLOTS-1:0]       decided_read_valid;
   logic [ORDER_BITS-1:0]  decided_read_order;
   logic [COUNT_BITS-1:0]  decided_read_count;
   logic [15:0]            decided_read_bitmap;
   logic                   lookup_issue;
-  logic [SEG_BITS-1:0]    lookup_issue_segment;
+  logic [SEGMENTS-1:0]    lookup_issue_select;
   logic [SLOTS-1:0]       lookup_read_valid;
   logic [ORDER_BITS-1:0]  lookup_read_order;
   logic [SEGMENTS*(1+ROW_BITS+ROWS)-1:0] row_maps;
@@ -262,18 +265,18 @@ module villena_tmu #(
     .era_pulse            (era_pulse),
     .arrival_now          (arrival_now),
     .arrival_step         (arrival_step),
-    .append_read_segment  (append_read_segment),
+    .append_read_select   (append_select),
     .append_read_valid    (append_read_valid),
     .append_read_order    (append_read_order),
     .append_read_count    (append_read_count),
     .append_read_bitmap   (append_read_bitmap),
-    .decided_read_segment (decided_read_segment),
+    .decided_read_select  (decided_next_select),
     .decided_read_valid   (decided_read_valid),
     .decided_read_order   (decided_read_order),
     .decided_read_count   (decided_read_count),
     .decided_read_bitmap  (decided_read_bitmap),
     .lookup_issue         (lookup_issue),
-    .lookup_issue_segment (lookup_issue_segment),
+    .lookup_issue_select  (lookup_issue_select),
     .lookup_read_valid    (lookup_read_valid),
     .lookup_read_order    (lookup_read_order),
     .row_maps             (row_maps),
@@ -304,12 +307,10 @@ module villena_tmu #(
     .decided_slot         (decided_slot),
     .decided_rebuild      (decided_rebuild),
     .decided_bitmap       (decided_bitmap),
-    .append_read_segment  (append_read_segment),
     .append_read_valid    (append_read_valid),
     .append_read_order    (append_read_order),
     .append_read_count    (append_read_count),
     .append_read_bitmap   (append_read_bitmap),
-    .decided_read_segment (decided_read_segment),
     .decided_read_valid   (decided_read_valid),
     .decided_read_order   (decided_read_order),
     .decided_read_count   (decided_read_count),
@@ -352,19 +353,21 @@ module villena_tmu #(
   logic                tree_done;
   logic                tree_found;
   logic [SEG_BITS-1:0] tree_winner;
+  logic [SEGMENTS-1:0] tree_winner_select;
 
   tmu_min_tree #(
     .SEGMENTS (SEGMENTS)
   ) u_min_tree (
-    .clk         (core_clk),
-    .rst_n       (core_reset_n),
-    .scan_enable (scan_en),
-    .start       (tree_start),
-    .candidates  (tree_candidates),
-    .ages        (head_ages),
-    .done        (tree_done),
-    .found       (tree_found),
-    .winner      (tree_winner)
+    .clk           (core_clk),
+    .rst_n         (core_reset_n),
+    .scan_enable   (scan_en),
+    .start         (tree_start),
+    .candidates    (tree_candidates),
+    .ages          (head_ages),
+    .done          (tree_done),
+    .found         (tree_found),
+    .winner        (tree_winner),
+    .winner_select (tree_winner_select)
   );
 
   // memory banks and compare lanes
@@ -436,7 +439,7 @@ module villena_tmu #(
     .lkp_fields              (lkp_data[90:0]),
     .bin_table               (bin_table),
     .lookup_issue            (lookup_issue),
-    .lookup_issue_segment    (lookup_issue_segment),
+    .lookup_issue_select     (lookup_issue_select),
     .lookup_read_valid       (lookup_read_valid),
     .lookup_read_order       (lookup_read_order),
     .row_maps                (row_maps),
@@ -451,8 +454,10 @@ module villena_tmu #(
     .tree_done               (tree_done),
     .tree_found              (tree_found),
     .tree_winner             (tree_winner),
+    .tree_winner_select      (tree_winner_select),
     .held_valid              (held_valid),
     .held_segment            (held_segment),
+    .held_select             (held_select),
     .held_envelope           (held_envelope),
     .held_pinned             (held_pinned),
     .held_consume            (held_consume),
@@ -475,6 +480,7 @@ module villena_tmu #(
     .lane_source             (lane_source),
     .lane_hash               (lane_hash),
     .decided_next_segment    (decided_next_segment),
+    .decided_next_select     (decided_next_select),
     .decided_update          (decided_update),
     .decided_segment         (decided_segment),
     .decided_remove          (decided_remove),
