@@ -193,11 +193,9 @@ module tmu_classifier #(
   assign held_select = stage_select;
   assign held_envelope = stage_envelope;
 
-  // write data follows the reservation by one cycle
+  // write data, a cycle after the reservation; the stage keeps the header for two edges after it
   always_ff @(posedge clk) begin
-    if (append_reserved) begin
-      append_word <= {stage_check, stage_envelope};
-    end
+    append_word <= {stage_check, stage_envelope};
   end
 
   // ready returns only once the header has left the classifier

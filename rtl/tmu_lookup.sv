@@ -49,9 +49,7 @@ module tmu_lookup #(
   input  logic                    append_first,
 
   // appends, for the bitmap rebuild
-  input  logic                    append_reserved,
-  input  logic [SEG_BITS-1:0]     append_segment,
-  input  logic [3:0]              append_hash,
+  input  logic [3:0]              append_write_hash,
 
   // memory port
   output logic                    read_request,
@@ -186,9 +184,9 @@ module tmu_lookup #(
   logic                 stage_any_tag;
   logic                 stage_enable;
   logic [SEG_BITS-1:0]  stage_segment;
-  logic [SEGMENTS-1:0]  stage_select;
   logic [SEGMENTS-1:0]  stage_in_range;
   logic [15:0]          stage_hash_select;
+  logic                 stage_search_any_tag;
   logic [SEGMENTS-1:0]  stage_tried;
   logic [1:0]           stage_context;
   logic                 stage_leave;
@@ -262,6 +260,7 @@ module tmu_lookup #(
   logic                 decision_rebuild;
   logic [15:0]          decision_bitmap;
   logic [SLOTS-1:0]     decision_mask;
+  logic                 decision_in_decider;
 
   assign decision_mask = decision_remove ? (SLOTS'(1) << decision_slot) : '0;
 
@@ -305,7 +304,6 @@ module tmu_lookup #(
       stage_any_tag <= head_any_tag;
       stage_enable <= head_bin[15];
       stage_segment <= head_sum[SEG_BITS-1:0];
-      stage_select <= SEGMENTS'(1) << head_sum[SEG_BITS-1:0];
     end
   end
 
@@ -319,6 +317,7 @@ module tmu_lookup #(
     if (search_fields_open) begin
       stage_in_range <= head_in_range;
       stage_hash_select <= 16'd1 << head_hash;
+      stage_search_any_tag <= head_any_tag;
     end
   end
 
@@ -379,13 +378,26 @@ module tmu_lookup #(
   assign held_tag_match = (held_envelope[51:20] == stage_tag) | stage_any_tag;
   assign held_source_match = (held_envelope[19:0] == stage_source) | stage_any_source;
 
+  // the bitmap test is registered from the search fields of the next cycle; a search starts only after an edge
+  // at which the summary did not change, so the register then matches the summary
+  logic [SEGMENTS-1:0] admitted;
+  logic [15:0]         hash_select_next;
+  logic                any_tag_next;
+
+  assign hash_select_next = search_fields_open ? (16'd1 << head_hash) : stage_hash_select;
+  assign any_tag_next = search_fields_open ? head_any_tag : stage_search_any_tag;
+
+  always_ff @(posedge clk) begin
+    for (int segment = 0; segment < SEGMENTS; segment++) begin
+      admitted[segment] <= occupied[segment] & (any_tag_next | ((bitmaps[segment*16 +: 16] & hash_select_next) != 16'd0));
+    end
+  end
+
   always_comb begin
     for (int segment = 0; segment < SEGMENTS; segment++) begin
-      logic admitted;
       logic held_here;
-      admitted = occupied[segment] & (stage_any_tag | ((bitmaps[segment*16 +: 16] & stage_hash_select) != 16'd0));
       held_here = held_valid & held_candidate & held_select[segment];
-      tree_candidates[segment] = stage_in_range[segment] & (admitted | held_here) & ~stage_tried[segment];
+      tree_candidates[segment] = stage_in_range[segment] & (admitted[segment] | held_here) & ~stage_tried[segment];
     end
   end
 
@@ -397,7 +409,6 @@ module tmu_lookup #(
 
   // issue
   logic [SEG_BITS-1:0] issue_segment;
-  logic [SEGMENTS-1:0] issue_select;
   logic                issue_force_miss;
   logic                issue_wildcard;
   logic                credit;
@@ -409,7 +420,6 @@ module tmu_lookup #(
 
   assign issue_wildcard = stage_state != STAGE_SPECIFIC;
   assign issue_segment = issue_wildcard ? tree_winner : stage_segment;
-  assign issue_select = issue_wildcard ? tree_winner_select : stage_select;
   assign issue_force_miss = ~stage_enable | (issue_wildcard & ~tree_found);
   assign credit = ({1'b0, busy_count} + {3'd0, decision_valid & decision_result} + {1'b0, result_count}) < 4'd5;
   // a header accepted earlier than this lookup holds its slot only from the next edge
@@ -418,20 +428,24 @@ module tmu_lookup #(
   // the issue needs only the segment's row map: occupied, the oldest entry's row, the rows that hold entries
   localparam int MAP_BITS = 1 + ROW_BITS + ROWS;
 
+  // both maps are read from flops, and the stage's kind picks one after the read
   logic [MAP_BITS-1:0] issue_map;
-  logic [MAP_BITS-1:0] summary_map;
+  logic [MAP_BITS-1:0] stage_map;
+  logic [MAP_BITS-1:0] winner_map;
+
+  assign stage_map = row_maps[stage_segment*MAP_BITS +: MAP_BITS];
 
   always_comb begin
-    summary_map = '0;
+    winner_map = '0;
     for (int segment = 0; segment < SEGMENTS; segment++) begin
-      if (issue_select[segment]) begin
-        summary_map = summary_map | row_maps[segment*MAP_BITS +: MAP_BITS];
+      if (tree_winner_select[segment]) begin
+        winner_map = winner_map | row_maps[segment*MAP_BITS +: MAP_BITS];
       end
     end
   end
 
   // an append reserved in the last cycle reaches the summary only at the next edge
-  assign issue_map = (append_write & (append_write_segment == issue_segment)) ? append_write_map : summary_map;
+  assign issue_map = (append_write & (append_write_segment == issue_segment)) ? append_write_map : issue_wildcard ? winner_map : stage_map;
   assign issue_first_row = issue_map[MAP_BITS-1] ? issue_map[ROWS +: ROW_BITS] : '0;
   assign issue_rows = issue_map[ROWS-1:0];
 
@@ -464,7 +478,7 @@ module tmu_lookup #(
   end
 
   assign lookup_issue = issue;
-  assign lookup_issue_select = issue_select;
+  assign lookup_issue_select = issue_wildcard ? tree_winner_select : (SEGMENTS'(1) << stage_segment);
 
   always_ff @(posedge clk) begin
     previous_mask <= decision_valid ? decision_mask : '0;
@@ -588,7 +602,7 @@ module tmu_lookup #(
 
   assign select_active = tag_valid[2] & (tag_context[2] == decide_pointer) & context_busy[decide_pointer];
   assign select_order = decider_order;
-  assign select_valid = decider_valid & ~((decision_valid & (decision_segment == decider_segment)) ? decision_mask : '0);
+  assign select_valid = decider_valid & ~(decision_in_decider ? decision_mask : '0);
   assign row_slots = SLOTS'(4'hf) << (tag_row[2] * 4);
   assign select_read = decider_read | row_slots;
   assign select_held = decider_held & ~(decision_valid & decision_consume);
@@ -642,16 +656,13 @@ module tmu_lookup #(
     logic [SLOTS-1:0]      best_before;
     logic [3:0][SLOTS-1:0] lane_seen;
     logic [3:0][SLOTS-1:0] lane_at;
-    stop_before[0] = 1'b0;
-    best_before[0] = 1'b0;
-    for (int lane = 0; lane < 4; lane++) begin
-      lane_seen[lane][0] = 1'b0;
-    end
-    for (int position = 1; position < SLOTS; position++) begin
-      stop_before[position] = stop_before[position-1] | position_unread[position-1] | position_matched_before[position-1];
-      best_before[position] = best_before[position-1] | position_matched_before[position-1];
+    for (int position = 0; position < SLOTS; position++) begin
+      logic [SLOTS-1:0] earlier;
+      earlier = (SLOTS'(1) << position) - SLOTS'(1);
+      stop_before[position] = ((position_unread | position_matched_before) & earlier) != '0;
+      best_before[position] = (position_matched_before & earlier) != '0;
       for (int lane = 0; lane < 4; lane++) begin
-        lane_seen[lane][position] = lane_seen[lane][position-1] | position_lane[lane][position-1];
+        lane_seen[lane][position] = (position_lane[lane] & earlier) != '0;
       end
     end
     stop_found = 1'b0;
@@ -726,7 +737,9 @@ module tmu_lookup #(
   assign decide_end = ~first_found | decider_force_miss;
   assign decide = select_active & (decide_hit | decide_end);
   assign scanned_all = (select_valid & ~select_read) == '0;
-  assign append_tag = (append_reserved & (append_segment == decider_segment)) ? (16'd1 << append_hash) : 16'd0;
+  // appends reach the tags from the write register, a cycle after the reservation; the scoreboard adds the
+  // reservation of the select cycle to the rebuilt bitmap
+  assign append_tag = (append_write & (append_write_segment == decider_segment)) ? (16'd1 << append_write_hash) : 16'd0;
   assign rebuilt_tags = decider_tags | row_tags | append_tag;
 
   always_ff @(posedge clk) begin
@@ -747,25 +760,24 @@ module tmu_lookup #(
     end
   end
 
+  // the decision's fields load every cycle and count only with decision_valid
   always_ff @(posedge clk) begin
-    if (decide) begin
-      decision_context <= decide_pointer;
-      decision_handle <= context_handle[decide_pointer];
-      decision_segment <= decider_segment;
-      decision_bitmap <= rebuilt_tags;
-      if (decide_hit) begin
-        decision_status <= match_bad ? 2'd3 : 2'd1;
-        decision_slot <= match_slot;
-        decision_source <= match_bad ? 20'd0 : match_source;
-      end else if (select_held & ~decider_force_miss) begin
-        decision_status <= 2'd2;
-        decision_slot <= '0;
-        decision_source <= held_envelope[19:0];
-      end else begin
-        decision_status <= 2'd0;
-        decision_slot <= '0;
-        decision_source <= '0;
-      end
+    decision_context <= decide_pointer;
+    decision_handle <= context_handle[decide_pointer];
+    decision_segment <= decider_segment;
+    decision_bitmap <= rebuilt_tags;
+    if (decide_hit) begin
+      decision_status <= match_bad ? 2'd3 : 2'd1;
+      decision_slot <= match_slot;
+      decision_source <= match_bad ? 20'd0 : match_source;
+    end else if (select_held & ~decider_force_miss) begin
+      decision_status <= 2'd2;
+      decision_slot <= '0;
+      decision_source <= held_envelope[19:0];
+    end else begin
+      decision_status <= 2'd0;
+      decision_slot <= '0;
+      decision_source <= '0;
     end
   end
 
@@ -883,7 +895,7 @@ module tmu_lookup #(
         read_next[index] = '0;
         best_next[index] = 1'b0;
         held_next[index] = issue_held;
-        tags_next[index] = (append_reserved & (append_segment == issue_segment)) ? (16'd1 << append_hash) : 16'd0;
+        tags_next[index] = 16'd0;
       end else begin
         if (selecting) begin
           read_next[index] = select_read;
@@ -892,8 +904,8 @@ module tmu_lookup #(
           best_source_next[index] = match_source;
           best_bad_next[index] = match_bad;
           tags_next[index] = rebuilt_tags;
-        end else if (append_reserved & (append_segment == context_segment[index])) begin
-          tags_next[index] = context_tags[index] | (16'd1 << append_hash);
+        end else if (append_write & (append_write_segment == context_segment[index])) begin
+          tags_next[index] = context_tags[index] | (16'd1 << append_write_hash);
         end
         if (decision_valid & decision_consume) begin
           held_next[index] = 1'b0;
@@ -929,6 +941,15 @@ module tmu_lookup #(
       context_best_bad[index] <= best_bad_next[index];
       context_held[index] <= held_next[index];
       context_tags[index] <= tags_next[index];
+    end
+  end
+
+  // the decision register holds a removal from the decider's segment when the next context shares it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decision_in_decider <= 1'b0;
+    end else begin
+      decision_in_decider <= decide & (decider_segment == segment_next[following_pointer]);
     end
   end
 

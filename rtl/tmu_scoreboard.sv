@@ -59,6 +59,7 @@ module tmu_scoreboard #(
   output logic [COUNT_BITS-1:0]   append_write_count,
   output logic [15:0]             append_write_bitmap,
   output logic [MAP_BITS-1:0]     append_write_map,
+  output logic [3:0]              append_write_hash,
 
   output logic                    stamp_write,
   output logic [SEG_BITS-1:0]     stamp_segment,
@@ -233,12 +234,10 @@ module tmu_scoreboard #(
   end
 
   always_ff @(posedge clk) begin
-    if (append_reserved) begin
-      stamp_segment <= append_segment;
-      stamp_slot <= choice;
-      stamp_arrival <= append_arrival;
-      stamp_era <= (era_pulse & (append_era != 2'd3)) ? append_era + 2'd1 : append_era;
-    end
+    stamp_segment <= append_segment;
+    stamp_slot <= choice;
+    stamp_arrival <= append_arrival;
+    stamp_era <= (era_pulse & (append_era != 2'd3)) ? append_era + 2'd1 : append_era;
   end
 
   // decision engine: removal closes the gap in the queue order
@@ -248,6 +247,7 @@ module tmu_scoreboard #(
   logic [COUNT_BITS-1:0] remaining;
   logic [SLOTS-1:0]      remaining_valid;
   logic [15:0]           kept_bitmap;
+  logic [15:0]           pending_tag;
 
   assign same_segment = append_reserved & decided_update & (append_segment == decided_segment);
 
@@ -274,7 +274,10 @@ module tmu_scoreboard #(
 
   assign remaining = decided_remove ? decided_snapshot_count - COUNT_BITS'(1) : decided_snapshot_count;
   assign remaining_valid = decided_remove ? decided_snapshot_valid & ~(SLOTS'(1) << decided_slot) : decided_snapshot_valid;
-  assign kept_bitmap = decided_rebuild ? decided_bitmap : decided_snapshot_bitmap;
+  // the rebuilt bitmap holds the appends up to the cycle before the select; the one of the select cycle is in
+  // the write register now
+  assign kept_bitmap = decided_rebuild ? decided_bitmap | pending_tag : decided_snapshot_bitmap;
+  assign pending_tag = (append_write & (append_write_segment == decided_segment)) ? (16'd1 << append_write_hash) : 16'd0;
 
   always_comb begin
     decided_result_order = closed_order;
@@ -328,6 +331,7 @@ module tmu_scoreboard #(
 
   always_ff @(posedge clk) begin
     append_write_segment <= append_segment;
+    append_write_hash <= append_hash;
     append_write_valid <= append_result_valid;
     append_write_order <= append_result_order;
     append_write_count <= append_result_count;
@@ -349,10 +353,8 @@ module tmu_scoreboard #(
   end
 
   always_ff @(posedge clk) begin
-    if (append_reserved) begin
-      write_segment <= append_segment;
-      write_slot <= choice;
-    end
+    write_segment <= append_segment;
+    write_slot <= choice;
   end
 
   always_comb begin

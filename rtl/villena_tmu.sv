@@ -214,6 +214,7 @@ module villena_tmu #(
   logic [SEGMENTS-1:0]    append_write_select;
   logic [SEG_BITS-1:0]    append_write_segment;
   logic [1+ROW_BITS+ROWS-1:0] append_write_map;
+  logic [3:0]             append_write_hash;
   logic [SLOTS-1:0]       append_write_valid;
   logic [ORDER_BITS-1:0]  append_write_order;
   logic [COUNT_BITS-1:0]  append_write_count;
@@ -329,6 +330,7 @@ module villena_tmu #(
     .append_write_count   (append_write_count),
     .append_write_bitmap  (append_write_bitmap),
     .append_write_map     (append_write_map),
+    .append_write_hash    (append_write_hash),
     .stamp_write          (stamp_write),
     .stamp_segment        (stamp_segment),
     .stamp_slot           (stamp_slot),
@@ -462,9 +464,7 @@ module villena_tmu #(
     .held_pinned             (held_pinned),
     .held_consume            (held_consume),
     .append_first            (append_first),
-    .append_reserved         (append_reserved),
-    .append_segment          (append_segment),
-    .append_hash             (append_hash),
+    .append_write_hash       (append_write_hash),
     .read_request            (read_request),
     .read_row                (read_row),
     .read_granted            (read_granted),
