@@ -184,6 +184,7 @@ module tmu_lookup #(
   logic                 stage_any_tag;
   logic                 stage_enable;
   logic [SEG_BITS-1:0]  stage_segment;
+  logic [SEGMENTS-1:0]  stage_select;
   logic [SEGMENTS-1:0]  stage_in_range;
   logic [15:0]          stage_hash_select;
   logic                 stage_search_any_tag;
@@ -260,18 +261,18 @@ module tmu_lookup #(
   logic                 decision_rebuild;
   logic [15:0]          decision_bitmap;
   logic [SLOTS-1:0]     decision_mask;
-  logic                 decision_in_decider;
 
   assign decision_mask = decision_remove ? (SLOTS'(1) << decision_slot) : '0;
 
   // stage control
   logic                 search_start;
   logic                 stage_ready_to_issue;
+  logic                 issue_open;
   logic                 own_decision;
 
   assign own_decision = decision_valid & (decision_context == stage_context);
   assign stage_ready_to_issue = stage_valid & ((stage_state == STAGE_SPECIFIC) | (stage_state == STAGE_ISSUE) | ((stage_state == STAGE_SEARCH) & tree_done));
-  assign stage_leave = ((stage_state == STAGE_SPECIFIC) & issue) | ((stage_state == STAGE_WAIT) & own_decision & ~decision_retry);
+  assign stage_leave = ((stage_state == STAGE_SPECIFIC) & stage_valid & issue_open) | ((stage_state == STAGE_WAIT) & own_decision & ~decision_retry);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -304,6 +305,7 @@ module tmu_lookup #(
       stage_any_tag <= head_any_tag;
       stage_enable <= head_bin[15];
       stage_segment <= head_sum[SEG_BITS-1:0];
+      stage_select <= SEGMENTS'(1) << head_sum[SEG_BITS-1:0];
     end
   end
 
@@ -423,7 +425,8 @@ module tmu_lookup #(
   assign issue_force_miss = ~stage_enable | (issue_wildcard & ~tree_found);
   assign credit = ({1'b0, busy_count} + {3'd0, decision_valid & decision_result} + {1'b0, result_count}) < 4'd5;
   // a header accepted earlier than this lookup holds its slot only from the next edge
-  assign issue = stage_ready_to_issue & ~issuer_active & ~context_busy[allocate_pointer] & ~wildcard_busy & credit & ~append_first;
+  assign issue_open = ~issuer_active & ~context_busy[allocate_pointer] & ~wildcard_busy & credit & ~append_first;
+  assign issue = stage_ready_to_issue & issue_open;
 
   // the issue needs only the segment's row map: occupied, the oldest entry's row, the rows that hold entries
   localparam int MAP_BITS = 1 + ROW_BITS + ROWS;
@@ -433,11 +436,13 @@ module tmu_lookup #(
   logic [MAP_BITS-1:0] stage_map;
   logic [MAP_BITS-1:0] winner_map;
 
-  assign stage_map = row_maps[stage_segment*MAP_BITS +: MAP_BITS];
-
   always_comb begin
+    stage_map = '0;
     winner_map = '0;
     for (int segment = 0; segment < SEGMENTS; segment++) begin
+      if (stage_select[segment]) begin
+        stage_map = stage_map | row_maps[segment*MAP_BITS +: MAP_BITS];
+      end
       if (tree_winner_select[segment]) begin
         winner_map = winner_map | row_maps[segment*MAP_BITS +: MAP_BITS];
       end
@@ -478,7 +483,7 @@ module tmu_lookup #(
   end
 
   assign lookup_issue = issue;
-  assign lookup_issue_select = issue_wildcard ? tree_winner_select : (SEGMENTS'(1) << stage_segment);
+  assign lookup_issue_select = issue_wildcard ? tree_winner_select : stage_select;
 
   always_ff @(posedge clk) begin
     previous_mask <= decision_valid ? decision_mask : '0;
@@ -602,7 +607,7 @@ module tmu_lookup #(
 
   assign select_active = tag_valid[2] & (tag_context[2] == decide_pointer) & context_busy[decide_pointer];
   assign select_order = decider_order;
-  assign select_valid = decider_valid & ~(decision_in_decider ? decision_mask : '0);
+  assign select_valid = decider_valid;
   assign row_slots = SLOTS'(4'hf) << (tag_row[2] * 4);
   assign select_read = decider_read | row_slots;
   assign select_held = decider_held & ~(decision_valid & decision_consume);
@@ -944,14 +949,10 @@ module tmu_lookup #(
     end
   end
 
-  // the decision register holds a removal from the decider's segment when the next context shares it
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      decision_in_decider <= 1'b0;
-    end else begin
-      decision_in_decider <= decide & (decider_segment == segment_next[following_pointer]);
-    end
-  end
+  // a removal by this decision reaches the next context's copy at once, since the contexts apply it an edge later
+  logic [SLOTS-1:0] following_removal;
+
+  assign following_removal = (decide_hit & (decider_segment == segment_next[following_pointer])) ? (SLOTS'(1) << match_slot) : '0;
 
   // copy of the deciding context, so that the select starts from flops and not from a four-way multiplexer
   always_ff @(posedge clk) begin
@@ -960,7 +961,7 @@ module tmu_lookup #(
       decider_force_miss <= force_miss_next[following_pointer];
       decider_segment <= segment_next[following_pointer];
       decider_order <= order_next[following_pointer];
-      decider_valid <= valid_next[following_pointer];
+      decider_valid <= valid_next[following_pointer] & ~following_removal;
       decider_read <= read_next[following_pointer];
       decider_best <= best_next[following_pointer];
       decider_best_slot <= best_slot_next[following_pointer];

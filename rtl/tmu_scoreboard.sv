@@ -94,7 +94,9 @@ module tmu_scoreboard #(
   logic [SEG_BITS-1:0]   decided_write_segment;
 
   // both engines work from registered copies of their segment, read a cycle ahead; the summary lags the engines
-  // by two edges, so the results of this cycle and the registered writes are forwarded, newest first
+  // by two edges, so the results of this cycle and the registered writes are forwarded, newest first. The append
+  // engine's own result is not forwarded to its copy: its header leaves with the reservation, and the next one
+  // reads two edges later at the earliest.
   logic [SLOTS-1:0]      append_snapshot_valid;
   logic [ORDER_BITS-1:0] append_snapshot_order;
   logic [COUNT_BITS-1:0] append_snapshot_count;
@@ -110,11 +112,6 @@ module tmu_scoreboard #(
       append_snapshot_order <= decided_result_order;
       append_snapshot_count <= decided_result_count;
       append_snapshot_bitmap <= decided_result_bitmap;
-    end else if (append_result) begin
-      append_snapshot_valid <= append_result_valid;
-      append_snapshot_order <= append_result_order;
-      append_snapshot_count <= append_result_count;
-      append_snapshot_bitmap <= append_result_bitmap;
     end else if (decided_write & (decided_write_segment == append_segment)) begin
       append_snapshot_valid <= decided_write_valid;
       append_snapshot_order <= decided_write_order;
