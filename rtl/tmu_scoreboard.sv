@@ -106,28 +106,45 @@ module tmu_scoreboard #(
   logic [COUNT_BITS-1:0] decided_snapshot_count;
   logic [15:0]           decided_snapshot_bitmap;
 
+  logic [COUNT_BITS-1:0] append_count_next;
+  logic [SLOTS-1:0]      append_snapshot_last;
+
+  always_comb begin
+    if (decided_update & (decided_segment == append_segment)) begin
+      append_count_next = decided_result_count;
+    end else if (decided_write & (decided_write_segment == append_segment)) begin
+      append_count_next = decided_write_count;
+    end else if (append_write & (append_write_segment == append_segment)) begin
+      append_count_next = append_write_count;
+    end else begin
+      append_count_next = append_read_count;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (decided_update & (decided_segment == append_segment)) begin
       append_snapshot_valid <= decided_result_valid;
       append_snapshot_order <= decided_result_order;
-      append_snapshot_count <= decided_result_count;
       append_snapshot_bitmap <= decided_result_bitmap;
     end else if (decided_write & (decided_write_segment == append_segment)) begin
       append_snapshot_valid <= decided_write_valid;
       append_snapshot_order <= decided_write_order;
-      append_snapshot_count <= decided_write_count;
       append_snapshot_bitmap <= decided_write_bitmap;
     end else if (append_write & (append_write_segment == append_segment)) begin
       append_snapshot_valid <= append_write_valid;
       append_snapshot_order <= append_write_order;
-      append_snapshot_count <= append_write_count;
       append_snapshot_bitmap <= append_write_bitmap;
     end else begin
       append_snapshot_valid <= append_read_valid;
       append_snapshot_order <= append_read_order;
-      append_snapshot_count <= append_read_count;
       append_snapshot_bitmap <= append_read_bitmap;
     end
+  end
+
+  // the count and a one-hot of the youngest entry's position, none when empty
+  always_ff @(posedge clk) begin
+    append_snapshot_count <= append_count_next;
+    append_snapshot_last <= (append_count_next == '0) ? '0 : (SLOTS'(1) << (append_count_next[SLOT_BITS-1:0] - SLOT_BITS'(1)));
   end
 
   always_ff @(posedge clk) begin
@@ -159,50 +176,62 @@ module tmu_scoreboard #(
     end
   end
 
-  // append engine: a slot in the row of the youngest entry, else the lowest free slot
-  logic                  full;
-  logic [SLOT_BITS-1:0]  youngest_position;
-  logic [SLOT_BITS-1:0]  youngest;
-  logic [SLOTS-1:0]      free;
-  logic [SLOTS-1:0]      free_in_row;
-  logic [SLOTS-1:0]      choice_set;
-  logic [SLOT_BITS-1:0]  choice;
-  logic                  same_segment;
+  // append engine: a slot in the row of the youngest entry, else the lowest free slot; the pick in every row and
+  // the lowest free slot come from flops, and the youngest entry's row only chooses among them
+  logic                      full;
+  logic [SLOTS-1:0]          free;
+  logic [ROWS-1:0]           youngest_row;
+  logic [ROWS-1:0]           row_free;
+  logic [ROWS-1:0][1:0]      row_pick;
+  logic [SLOT_BITS-1:0]      lowest_free;
+  logic [ROW_BITS-1:0]       chosen_row;
+  logic [1:0]                chosen_pick;
+  logic                      in_row;
+  logic [SLOT_BITS-1:0]      choice;
+  logic                      same_segment;
 
   assign full = append_snapshot_count == COUNT_BITS'(SLOTS);
-  assign youngest_position = append_snapshot_count[SLOT_BITS-1:0] - SLOT_BITS'(1);
-  always_comb begin
-    youngest = '0;
-    for (int position = 0; position < SLOTS; position++) begin
-      if (youngest_position == SLOT_BITS'(position)) begin
-        youngest = append_snapshot_order[position*SLOT_BITS +: SLOT_BITS];
-      end
-    end
-  end
   assign free = ~append_snapshot_valid;
 
   always_comb begin
-    free_in_row = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if ((slot >> 2) == (youngest >> 2)) begin
-        free_in_row[slot] = free[slot];
+    youngest_row = '0;
+    for (int position = 0; position < SLOTS; position++) begin
+      for (int row = 0; row < ROWS; row++) begin
+        if (append_snapshot_order[position*SLOT_BITS+2 +: ROW_BITS] == ROW_BITS'(row)) begin
+          youngest_row[row] = youngest_row[row] | append_snapshot_last[position];
+        end
       end
     end
-    if (append_snapshot_count == '0) begin
-      free_in_row = '0;
+    for (int row = 0; row < ROWS; row++) begin
+      row_free[row] = free[row*4 +: 4] != 4'd0;
+      if (free[row*4]) begin
+        row_pick[row] = 2'd0;
+      end else if (free[row*4+1]) begin
+        row_pick[row] = 2'd1;
+      end else if (free[row*4+2]) begin
+        row_pick[row] = 2'd2;
+      end else begin
+        row_pick[row] = 2'd3;
+      end
     end
-  end
-
-  assign choice_set = (free_in_row != '0) ? free_in_row : free;
-
-  always_comb begin
-    choice = '0;
+    lowest_free = '0;
     for (int slot = SLOTS - 1; slot >= 0; slot--) begin
-      if (choice_set[slot]) begin
-        choice = SLOT_BITS'(slot);
+      if (free[slot]) begin
+        lowest_free = SLOT_BITS'(slot);
+      end
+    end
+    chosen_row = '0;
+    chosen_pick = '0;
+    for (int row = 0; row < ROWS; row++) begin
+      if (youngest_row[row]) begin
+        chosen_row = chosen_row | ROW_BITS'(row);
+        chosen_pick = chosen_pick | row_pick[row];
       end
     end
   end
+
+  assign in_row = (youngest_row & row_free) != '0;
+  assign choice = in_row ? {chosen_row, chosen_pick} : lowest_free;
 
   assign append_reserved = append_valid & ~full;
   assign append_slot = choice;
@@ -252,9 +281,8 @@ module tmu_scoreboard #(
     for (int position = 0; position < SLOTS; position++) begin
       position_hit[position] = decided_snapshot_order[position*SLOT_BITS +: SLOT_BITS] == decided_slot;
     end
-    at_or_after[0] = position_hit[0];
-    for (int position = 1; position < SLOTS; position++) begin
-      at_or_after[position] = at_or_after[position-1] | position_hit[position];
+    for (int position = 0; position < SLOTS; position++) begin
+      at_or_after[position] = (position_hit & ((SLOTS'(2) << position) - SLOTS'(1))) != '0;
     end
   end
 
