@@ -26,6 +26,7 @@ module tmu_lookup #(
   input  logic [SEGMENTS*(1+ROW_BITS+ROWS)-1:0] row_maps,
   input  logic                    append_write,
   input  logic [SEG_BITS-1:0]     append_write_segment,
+  input  logic [SEG_BITS-1:0]     append_issue_segment,
   input  logic [1+ROW_BITS+ROWS-1:0] append_write_map,
   input  logic [SEGMENTS-1:0]     occupied,
   input  logic [SEGMENTS*16-1:0]  bitmaps,
@@ -94,6 +95,8 @@ module tmu_lookup #(
   logic [1:0]  queue_count;
   logic [90:0] queue_head;
   logic [90:0] queue_tail;
+  logic [31:0] queue_head_select;
+  logic [31:0] queue_tail_select;
   logic        push;
   logic        pop;
 
@@ -107,17 +110,21 @@ module tmu_lookup #(
     end
   end
 
+  // each entry also keeps its communicator one-hot, which selects the bin table row
   always_ff @(posedge clk) begin
     if (push & ((queue_count == 2'd0) | ((queue_count == 2'd1) & pop))) begin
       queue_head <= lkp_fields;
+      queue_head_select <= 32'd1 << lkp_fields[88:84];
     end else if (pop) begin
       queue_head <= queue_tail;
+      queue_head_select <= queue_tail_select;
     end
   end
 
   always_ff @(posedge clk) begin
     if (push) begin
       queue_tail <= lkp_fields;
+      queue_tail_select <= 32'd1 << lkp_fields[88:84];
     end
   end
 
@@ -150,7 +157,16 @@ module tmu_lookup #(
   assign head_communicator = queue_head[88:84];
   assign head_any_source = queue_head[89];
   assign head_any_tag = queue_head[90];
-  assign head_bin = bin_table[head_communicator*16 +: 16];
+
+  always_comb begin
+    head_bin = '0;
+    for (int communicator = 0; communicator < 32; communicator++) begin
+      if (queue_head_select[communicator]) begin
+        head_bin = head_bin | bin_table[communicator*16 +: 16];
+      end
+    end
+  end
+
   assign head_shifted = head_source >> head_bin[4:0];
   assign head_offset = head_shifted[6:0] & ((7'd1 << head_bin[8:6]) - 7'd1);
   assign head_sum = {1'b0, head_bin[14:9]} + head_offset;
@@ -309,6 +325,27 @@ module tmu_lookup #(
     end
   end
 
+  // copies of the stage's kind for the two wide selects at the issue; they equal a state other than specific
+  // while the stage is valid, and their resets differ so that the synthesis keeps them apart
+  logic map_wildcard;
+  logic select_wildcard;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      map_wildcard <= 1'b0;
+    end else if (pop) begin
+      map_wildcard <= head_any_source;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_wildcard <= 1'b1;
+    end else if (pop) begin
+      select_wildcard <= head_any_source;
+    end
+  end
+
   // the search fields matter only while the stage holds a wildcard lookup, so they load from the queue head in
   // every other cycle and need not wait for the pop
   logic search_fields_open;
@@ -450,7 +487,12 @@ module tmu_lookup #(
   end
 
   // an append reserved in the last cycle reaches the summary only at the next edge
-  assign issue_map = (append_write & (append_write_segment == issue_segment)) ? append_write_map : issue_wildcard ? winner_map : stage_map;
+  logic stage_appended;
+  logic winner_appended;
+
+  assign stage_appended = append_write & (append_issue_segment == stage_segment);
+  assign winner_appended = append_write & (append_issue_segment == tree_winner);
+  assign issue_map = map_wildcard ? (winner_appended ? append_write_map : winner_map) : (stage_appended ? append_write_map : stage_map);
   assign issue_first_row = issue_map[MAP_BITS-1] ? issue_map[ROWS +: ROW_BITS] : '0;
   assign issue_rows = issue_map[ROWS-1:0];
 
@@ -483,7 +525,7 @@ module tmu_lookup #(
   end
 
   assign lookup_issue = issue;
-  assign lookup_issue_select = issue_wildcard ? tree_winner_select : stage_select;
+  assign lookup_issue_select = select_wildcard ? tree_winner_select : stage_select;
 
   always_ff @(posedge clk) begin
     previous_mask <= decision_valid ? decision_mask : '0;
@@ -635,12 +677,12 @@ module tmu_lookup #(
   // lanes' slots; the lane results then only choose among the four lanes
   logic [SLOTS-1:0]      position_unread;
   logic [SLOTS-1:0]      position_matched_before;
-  logic [3:0][SLOTS-1:0] position_lane;
+  logic [4*SLOTS-1:0]    position_lane;
   logic                  stop_found;
   logic                  stop_unread;
   logic [3:0]            lane_first;
   logic [3:0]            lane_before_best;
-  logic [3:0][3:0]       lane_earlier;
+  logic [15:0]           lane_earlier;
 
   always_comb begin
     for (int position = 0; position < SLOTS; position++) begin
@@ -651,7 +693,7 @@ module tmu_lookup #(
       position_unread[position] = present & ~select_read[slot];
       position_matched_before[position] = present & decider_best & (slot == decider_best_slot);
       for (int lane = 0; lane < 4; lane++) begin
-        position_lane[lane][position] = present & (slot[SLOT_BITS-1:2] == tag_row[2]) & (slot[1:0] == 2'(lane));
+        position_lane[lane*SLOTS + position] = present & (slot[SLOT_BITS-1:2] == tag_row[2]) & (slot[1:0] == 2'(lane));
       end
     end
   end
@@ -659,15 +701,15 @@ module tmu_lookup #(
   always_comb begin
     logic [SLOTS-1:0]      stop_before;
     logic [SLOTS-1:0]      best_before;
-    logic [3:0][SLOTS-1:0] lane_seen;
-    logic [3:0][SLOTS-1:0] lane_at;
+    logic [4*SLOTS-1:0]    lane_seen;
+    logic [4*SLOTS-1:0]    lane_at;
     for (int position = 0; position < SLOTS; position++) begin
       logic [SLOTS-1:0] earlier;
       earlier = (SLOTS'(1) << position) - SLOTS'(1);
       stop_before[position] = ((position_unread | position_matched_before) & earlier) != '0;
       best_before[position] = (position_matched_before & earlier) != '0;
       for (int lane = 0; lane < 4; lane++) begin
-        lane_seen[lane][position] = (position_lane[lane] & earlier) != '0;
+        lane_seen[lane*SLOTS + position] = (position_lane[lane*SLOTS +: SLOTS] & earlier) != '0;
       end
     end
     stop_found = 1'b0;
@@ -680,11 +722,11 @@ module tmu_lookup #(
     end
     // positions past the count repeat slot 0, so only the first position of a slot counts
     for (int lane = 0; lane < 4; lane++) begin
-      lane_at[lane] = position_lane[lane] & ~lane_seen[lane];
-      lane_first[lane] = (lane_at[lane] & ~stop_before) != '0;
-      lane_before_best[lane] = (lane_at[lane] & ~best_before) != '0;
+      lane_at[lane*SLOTS +: SLOTS] = position_lane[lane*SLOTS +: SLOTS] & ~lane_seen[lane*SLOTS +: SLOTS];
+      lane_first[lane] = (lane_at[lane*SLOTS +: SLOTS] & ~stop_before) != '0;
+      lane_before_best[lane] = (lane_at[lane*SLOTS +: SLOTS] & ~best_before) != '0;
       for (int other = 0; other < 4; other++) begin
-        lane_earlier[other][lane] = (lane_at[lane] & lane_seen[other]) != '0;
+        lane_earlier[other*4 + lane] = (lane_at[lane*SLOTS +: SLOTS] & lane_seen[other*SLOTS +: SLOTS]) != '0;
       end
     end
   end
@@ -714,7 +756,7 @@ module tmu_lookup #(
       match_lane[lane] = match_candidate[lane];
       for (int other = 0; other < 4; other++) begin
         if (other != lane) begin
-          match_lane[lane] = match_lane[lane] & ~(match_candidate[other] & lane_earlier[other][lane]);
+          match_lane[lane] = match_lane[lane] & ~(match_candidate[other] & lane_earlier[other*4 + lane]);
         end
       end
     end

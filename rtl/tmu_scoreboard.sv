@@ -54,6 +54,7 @@ module tmu_scoreboard #(
   output logic                    append_write,
   output logic [SEGMENTS-1:0]     append_write_select,
   output logic [SEG_BITS-1:0]     append_write_segment,
+  output logic [SEG_BITS-1:0]     append_issue_segment,
   output logic [SLOTS-1:0]        append_write_valid,
   output logic [ORDER_BITS-1:0]   append_write_order,
   output logic [COUNT_BITS-1:0]   append_write_count,
@@ -344,6 +345,16 @@ module tmu_scoreboard #(
   end
 
   assign append_write_map = {1'b1, append_write_order[SLOT_BITS-1:2], append_write_rows};
+
+  // the lookup's issue compares the registered append's segment in its map path, so it has a copy of its own,
+  // kept apart from the other by its reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      append_issue_segment <= '0;
+    end else begin
+      append_issue_segment <= append_segment;
+    end
+  end
 
   // the data registers load every cycle and count only with their write flag
   always_ff @(posedge clk) begin

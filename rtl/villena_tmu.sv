@@ -213,6 +213,7 @@ module villena_tmu #(
   logic                   append_write;
   logic [SEGMENTS-1:0]    append_write_select;
   logic [SEG_BITS-1:0]    append_write_segment;
+  logic [SEG_BITS-1:0]    append_issue_segment;
   logic [1+ROW_BITS+ROWS-1:0] append_write_map;
   logic [3:0]             append_write_hash;
   logic [SLOTS-1:0]       append_write_valid;
@@ -325,6 +326,7 @@ module villena_tmu #(
     .append_write         (append_write),
     .append_write_select  (append_write_select),
     .append_write_segment (append_write_segment),
+    .append_issue_segment (append_issue_segment),
     .append_write_valid   (append_write_valid),
     .append_write_order   (append_write_order),
     .append_write_count   (append_write_count),
@@ -447,6 +449,7 @@ module villena_tmu #(
     .row_maps                (row_maps),
     .append_write            (append_write),
     .append_write_segment    (append_write_segment),
+    .append_issue_segment    (append_issue_segment),
     .append_write_map        (append_write_map),
     .occupied                (occupied),
     .bitmaps                 (bitmaps),
