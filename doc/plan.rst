@@ -125,6 +125,16 @@ append folded in, so both take effect. The append engine then picks its slot
 from the state before the removal, so a full segment stays full for that
 cycle.
 
+Both engines put their result in a write register, with a one-hot segment
+enable, and the summary array takes it at the next edge. The write of one
+segment's state to all 64 segments, with the slot choice in front of it, was
+0.33 ns over the period in one cycle (run place-02). Each engine reads its
+segment a cycle ahead into a registered copy, and forwards into that copy the
+results of the current cycle and the contents of the write registers, newest
+first, so a second append or removal on the same segment in the next cycle
+sees the first. Every read port of the summary array is selected by a one-hot
+register of its own.
+
 Stamps, ages and bitmaps
 ------------------------
 
@@ -148,8 +158,11 @@ The age offered to the tree for a segment is that of its oldest valid entry,
 read from the slot at position 0 of the order list. A removal of the oldest
 entry therefore moves the segment's age to the next entry. The 64 ages are
 registered before the tree, so a wildcard search starts only in a cycle
-after which no append, decision, stamp, era or arrival count changed, and
-the registered ages then match the summary exactly.
+in which the write registers are empty and after which no append, decision,
+stamp, era or arrival count changed, and the registered ages then match the
+summary exactly. The bitmap test of the candidate mask is registered in the
+same way, from the search fields that the decode stage holds at the next
+edge.
 
 The tag hash is the XOR of the eight 4-bit groups of the tag. An append sets
 its bit. The bitmap is cleared when the segment empties, and a lookup that
@@ -173,9 +186,9 @@ Header pipeline
    * - 2
      - copy of the segment's state in the scoreboard (with the writes of this edge forwarded)
    * - 3
-     - slot reservation in the summary array, or the header becomes the held header
+     - slot reservation into the write register, or the header becomes the held header
    * - 4
-     - write request in the four bank request registers, and the slot's arrival stamp
+     - segment state in the summary array, write request in the four bank request registers, and the slot's arrival stamp
    * - 5
      - the macro writes
 
@@ -205,28 +218,28 @@ Cycle 0 is the edge that accepts the lookup into the two-entry input queue.
      - lookup register
    * - 1
      - decode: bin table, segment, hash
-     - decode: bin table, range, hash
+     - decode: bin table, range and hash per segment
    * - 2
-     - snapshot, request register of the oldest entry's row
+     - request register of the oldest entry's row, snapshot select
      - candidate mask, tree stage 1 (levels 1)
    * - 3
-     - macros read the row
+     - macros read the row, snapshot group
      - tree stage 2 (levels 2 and 3)
    * - 4
-     - bank select, lane registers
+     - bank select, lane registers, snapshot
      - tree stage 3 (levels 4 and 5)
    * - 5
      - ECC correct, compare, queue-order select, decision register
      - tree stage 4 (level 6), winner
    * - 6
      - result register
-     - snapshot, request register
+     - request register, snapshot select
    * - 7
      -
-     - macros read the row
+     - macros read the row, snapshot group
    * - 8
      -
-     - bank select, lane registers
+     - bank select, lane registers, snapshot
    * - 9
      -
      - ECC correct, compare, select, decision register
@@ -241,27 +254,39 @@ row address behind them. Both latencies therefore sit exactly at their bounds
 
 A lookup takes one of four contexts when it issues. The issue reads only the
 segment's row map (occupied, the row of the oldest entry, and the rows that
-hold entries), so the first row request leaves in the issue cycle. The
-context holds the lookup's key and, from the next edge, a snapshot of its
-segment (valid vector and order list, without the append of that edge), the
-rows read so far, the best match so far, the held-header flag and the bitmap
-accumulator. The issuer reads one row per cycle, the oldest entry's row first
-and then the other occupied rows in row order, and stops when every row of
-the map has been read or when the lookup has decided. The next lookup issues
-in the cycle after the last row of the previous one (two cycles after it for
-a lookup of a single row), so the memory port idles little between lookups.
-Reading the later rows in row order, not in the order of their oldest
+hold entries), so the first row request leaves in the issue cycle. An append
+reserved in the cycle before the issue is still in the write register, and the
+issue takes its row map from there. The context holds the lookup's key and,
+from the second edge after the issue, a snapshot of its segment (valid vector
+and order list, with every append reserved before the issue cycle and none
+after), the rows read so far, the best match so far, the held-header flag and
+the bitmap accumulator. The issuer reads one row per cycle, the oldest entry's
+row first and then the other occupied rows in row order, and stops when every
+row of the map has been read or when the lookup has decided. The next lookup
+issues in the cycle after the last row of the previous one (two cycles after
+it for a lookup of a single row), so the memory port idles little between
+lookups. Reading the later rows in row order, not in the order of their oldest
 entries, saved the 64-way read of the whole order list in the issue cycle,
 which was 0.53 ns over the period at placement (run place-01).
+
+The snapshot is read in the two cycles after the issue. A one-hot select
+registered at the issue picks the segment within its group of eight into a
+group register, and the group's one-hot picks the group. The first row
+reaches the select three cycles after the issue, so the split costs no
+latency. The removals of the issue cycle and of both read cycles are masked
+out of the snapshot, the first two from a register.
 
 Each row comes back to the compare lanes three cycles after its read. The
 select runs for the oldest undecided context. It walks the snapshot's order
 list over the entries still valid: the first entry that is unread makes the
 lookup wait for more rows, and the first that is read and matches (or is
-uncorrectable) decides it. With every valid entry read and no match, the
+uncorrectable) decides it. The walk is worked out from flops up to the row's
+four lanes: which of the row's slots come before the first unread entry,
+before the best match so far and before one another. The lane results then
+only choose among four lanes. With every valid entry read and no match, the
 held-header flag gives status 2, a wildcard lookup retries with the segment
-masked, and anything else is a miss. Decisions are made in lookup order, one
-a cycle at most, and go to a decision register.
+masked, and anything else is a miss. Decisions are made in lookup order, one a
+cycle at most, and go to a decision register.
 
 Ordering
 --------
@@ -274,17 +299,18 @@ Ordering
 2. Appends reserve slots in acceptance order, since the classifier holds one
    header at a time. Decisions and results follow lookup order.
 3. A lookup snapshots its segment when it issues and never waits for an
-   append. The decision register's removal is applied at the next edge to the
-   summary array and to every context of the same segment, and in the same
-   cycle to the snapshot being taken and to the context being selected. The
-   select of a lookup runs only after every earlier lookup has decided,
-   because rows reach the compare lanes in issue order.
+   append. The decision register's removal is applied at the next edge to
+   every context of the same segment and to the decision engine's copy, at the
+   second edge to the summary array, and in the same cycle to the snapshot
+   being read and to the context being selected. The select of a lookup runs
+   only after every earlier lookup has decided, because rows reach the compare
+   lanes in issue order.
 4. A wildcard-source lookup starts its search only when every earlier lookup
-   has decided, so its candidate ages include their removals, and not in a
-   new header's first reservation cycle, for the reason of rule 1. While it is
-   undecided, no later lookup issues a read.
-   This holds every segment of its range and also keeps a retry from waiting
-   on the lane registers behind a later lookup's row.
+   has decided and the write registers are empty, so its candidate ages
+   include their removals, and not in a new header's first reservation cycle,
+   for the reason of rule 1. While it is undecided, no later lookup issues a
+   read. This holds every segment of its range and also keeps a retry from
+   waiting on the lane registers behind a later lookup's row.
 5. An append and a removal on one segment in one cycle both take effect.
 6. A lookup compares the held header when it issues. If it matches, the held
    header is pinned: it stays held until that lookup has decided, so the
