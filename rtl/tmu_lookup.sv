@@ -19,13 +19,15 @@ module tmu_lookup #(
   input  logic [511:0]            bin_table,
 
   // summary
-  output logic [SEG_BITS-1:0]     lookup_read_segment,
+  output logic                    lookup_issue,
+  output logic [SEGMENTS-1:0]     lookup_issue_select,
   input  logic [SLOTS-1:0]        lookup_read_valid,
   input  logic [ORDER_BITS-1:0]   lookup_read_order,
   input  logic [SEGMENTS*(1+ROW_BITS+ROWS)-1:0] row_maps,
-  input  logic                    stamp_write,
-  input  logic [SEG_BITS-1:0]     stamp_segment,
-  input  logic [SLOT_BITS-1:0]    stamp_slot,
+  input  logic                    append_write,
+  input  logic [SEG_BITS-1:0]     append_write_segment,
+  input  logic [SEG_BITS-1:0]     append_issue_segment,
+  input  logic [1+ROW_BITS+ROWS-1:0] append_write_map,
   input  logic [SEGMENTS-1:0]     occupied,
   input  logic [SEGMENTS*16-1:0]  bitmaps,
 
@@ -36,19 +38,19 @@ module tmu_lookup #(
   input  logic                    tree_done,
   input  logic                    tree_found,
   input  logic [SEG_BITS-1:0]     tree_winner,
+  input  logic [SEGMENTS-1:0]     tree_winner_select,
 
   // held header
   input  logic                    held_valid,
   input  logic [SEG_BITS-1:0]     held_segment,
+  input  logic [SEGMENTS-1:0]     held_select,
   input  logic [56:0]             held_envelope,
   output logic                    held_pinned,
   output logic                    held_consume,
   input  logic                    append_first,
 
   // appends, for the bitmap rebuild
-  input  logic                    append_reserved,
-  input  logic [SEG_BITS-1:0]     append_segment,
-  input  logic [3:0]              append_hash,
+  input  logic [3:0]              append_write_hash,
 
   // memory port
   output logic                    read_request,
@@ -70,6 +72,7 @@ module tmu_lookup #(
 
   // decision
   output logic [SEG_BITS-1:0]     decided_next_segment,
+  output logic [SEGMENTS-1:0]     decided_next_select,
   output logic                    decided_update,
   output logic [SEG_BITS-1:0]     decided_segment,
   output logic                    decided_remove,
@@ -92,6 +95,8 @@ module tmu_lookup #(
   logic [1:0]  queue_count;
   logic [90:0] queue_head;
   logic [90:0] queue_tail;
+  logic [31:0] queue_head_select;
+  logic [31:0] queue_tail_select;
   logic        push;
   logic        pop;
 
@@ -105,17 +110,21 @@ module tmu_lookup #(
     end
   end
 
+  // each entry also keeps its communicator one-hot, which selects the bin table row
   always_ff @(posedge clk) begin
     if (push & ((queue_count == 2'd0) | ((queue_count == 2'd1) & pop))) begin
       queue_head <= lkp_fields;
+      queue_head_select <= 32'd1 << lkp_fields[88:84];
     end else if (pop) begin
       queue_head <= queue_tail;
+      queue_head_select <= queue_tail_select;
     end
   end
 
   always_ff @(posedge clk) begin
     if (push) begin
       queue_tail <= lkp_fields;
+      queue_tail_select <= 32'd1 << lkp_fields[88:84];
     end
   end
 
@@ -139,6 +148,8 @@ module tmu_lookup #(
   logic [6:0]  head_offset;
   logic [6:0]  head_sum;
   logic [7:0]  head_range;
+  logic [3:0]  head_hash;
+  logic [SEGMENTS-1:0] head_in_range;
 
   assign head_handle = queue_head[31:0];
   assign head_source = queue_head[51:32];
@@ -146,11 +157,30 @@ module tmu_lookup #(
   assign head_communicator = queue_head[88:84];
   assign head_any_source = queue_head[89];
   assign head_any_tag = queue_head[90];
-  assign head_bin = bin_table[head_communicator*16 +: 16];
+
+  always_comb begin
+    head_bin = '0;
+    for (int communicator = 0; communicator < 32; communicator++) begin
+      if (queue_head_select[communicator]) begin
+        head_bin = head_bin | bin_table[communicator*16 +: 16];
+      end
+    end
+  end
+
   assign head_shifted = head_source >> head_bin[4:0];
   assign head_offset = head_shifted[6:0] & ((7'd1 << head_bin[8:6]) - 7'd1);
   assign head_sum = {1'b0, head_bin[14:9]} + head_offset;
   assign head_range = ((8'd1 << head_bin[8:6]) > 8'(SEGMENTS)) ? 8'(SEGMENTS) : (8'd1 << head_bin[8:6]);
+  assign head_hash = head_tag[3:0] ^ head_tag[7:4] ^ head_tag[11:8] ^ head_tag[15:12] ^ head_tag[19:16] ^ head_tag[23:20] ^ head_tag[27:24] ^ head_tag[31:28];
+
+  // segments of the bin range, for the search's candidate mask
+  always_comb begin
+    for (int segment = 0; segment < SEGMENTS; segment++) begin
+      logic [SEG_BITS-1:0] distance;
+      distance = SEG_BITS'(segment) - head_bin[9 +: SEG_BITS];
+      head_in_range[segment] = head_bin[15] & ({{(8-SEG_BITS){1'b0}}, distance} < head_range);
+    end
+  end
 
   // decoded lookup
   typedef enum logic [1:0] {
@@ -170,9 +200,10 @@ module tmu_lookup #(
   logic                 stage_any_tag;
   logic                 stage_enable;
   logic [SEG_BITS-1:0]  stage_segment;
-  logic [SEG_BITS-1:0]  stage_base;
-  logic [7:0]           stage_range;
-  logic [3:0]           stage_hash;
+  logic [SEGMENTS-1:0]  stage_select;
+  logic [SEGMENTS-1:0]  stage_in_range;
+  logic [15:0]          stage_hash_select;
+  logic                 stage_search_any_tag;
   logic [SEGMENTS-1:0]  stage_tried;
   logic [1:0]           stage_context;
   logic                 stage_leave;
@@ -252,11 +283,12 @@ module tmu_lookup #(
   // stage control
   logic                 search_start;
   logic                 stage_ready_to_issue;
+  logic                 issue_open;
   logic                 own_decision;
 
   assign own_decision = decision_valid & (decision_context == stage_context);
   assign stage_ready_to_issue = stage_valid & ((stage_state == STAGE_SPECIFIC) | (stage_state == STAGE_ISSUE) | ((stage_state == STAGE_SEARCH) & tree_done));
-  assign stage_leave = ((stage_state == STAGE_SPECIFIC) & issue) | ((stage_state == STAGE_WAIT) & own_decision & ~decision_retry);
+  assign stage_leave = ((stage_state == STAGE_SPECIFIC) & stage_valid & issue_open) | ((stage_state == STAGE_WAIT) & own_decision & ~decision_retry);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -289,9 +321,42 @@ module tmu_lookup #(
       stage_any_tag <= head_any_tag;
       stage_enable <= head_bin[15];
       stage_segment <= head_sum[SEG_BITS-1:0];
-      stage_base <= head_bin[9 +: SEG_BITS];
-      stage_range <= head_range;
-      stage_hash <= head_tag[3:0] ^ head_tag[7:4] ^ head_tag[11:8] ^ head_tag[15:12] ^ head_tag[19:16] ^ head_tag[23:20] ^ head_tag[27:24] ^ head_tag[31:28];
+      stage_select <= SEGMENTS'(1) << head_sum[SEG_BITS-1:0];
+    end
+  end
+
+  // copies of the stage's kind for the two wide selects at the issue; they equal a state other than specific
+  // while the stage is valid, and their resets differ so that the synthesis keeps them apart
+  logic map_wildcard;
+  logic select_wildcard;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      map_wildcard <= 1'b0;
+    end else if (pop) begin
+      map_wildcard <= head_any_source;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_wildcard <= 1'b1;
+    end else if (pop) begin
+      select_wildcard <= head_any_source;
+    end
+  end
+
+  // the search fields matter only while the stage holds a wildcard lookup, so they load from the queue head in
+  // every other cycle and need not wait for the pop
+  logic search_fields_open;
+
+  assign search_fields_open = ~stage_valid | (stage_state == STAGE_SPECIFIC) | ((stage_state == STAGE_WAIT) & own_decision & ~decision_retry);
+
+  always_ff @(posedge clk) begin
+    if (search_fields_open) begin
+      stage_in_range <= head_in_range;
+      stage_hash_select <= 16'd1 << head_hash;
+      stage_search_any_tag <= head_any_tag;
     end
   end
 
@@ -352,17 +417,26 @@ module tmu_lookup #(
   assign held_tag_match = (held_envelope[51:20] == stage_tag) | stage_any_tag;
   assign held_source_match = (held_envelope[19:0] == stage_source) | stage_any_source;
 
+  // the bitmap test is registered from the search fields of the next cycle; a search starts only after an edge
+  // at which the summary did not change, so the register then matches the summary
+  logic [SEGMENTS-1:0] admitted;
+  logic [15:0]         hash_select_next;
+  logic                any_tag_next;
+
+  assign hash_select_next = search_fields_open ? (16'd1 << head_hash) : stage_hash_select;
+  assign any_tag_next = search_fields_open ? head_any_tag : stage_search_any_tag;
+
+  always_ff @(posedge clk) begin
+    for (int segment = 0; segment < SEGMENTS; segment++) begin
+      admitted[segment] <= occupied[segment] & (any_tag_next | ((bitmaps[segment*16 +: 16] & hash_select_next) != 16'd0));
+    end
+  end
+
   always_comb begin
     for (int segment = 0; segment < SEGMENTS; segment++) begin
-      logic [SEG_BITS-1:0] distance;
-      logic in_range;
-      logic admitted;
       logic held_here;
-      distance = SEG_BITS'(segment) - stage_base;
-      in_range = {{(8-SEG_BITS){1'b0}}, distance} < stage_range;
-      admitted = occupied[segment] & (stage_any_tag | bitmaps[segment*16 + stage_hash]);
-      held_here = held_valid & held_candidate & (held_segment == SEG_BITS'(segment));
-      tree_candidates[segment] = stage_enable & in_range & (admitted | held_here) & ~stage_tried[segment];
+      held_here = held_valid & held_candidate & held_select[segment];
+      tree_candidates[segment] = stage_in_range[segment] & (admitted[segment] | held_here) & ~stage_tried[segment];
     end
   end
 
@@ -388,28 +462,58 @@ module tmu_lookup #(
   assign issue_force_miss = ~stage_enable | (issue_wildcard & ~tree_found);
   assign credit = ({1'b0, busy_count} + {3'd0, decision_valid & decision_result} + {1'b0, result_count}) < 4'd5;
   // a header accepted earlier than this lookup holds its slot only from the next edge
-  assign issue = stage_ready_to_issue & ~issuer_active & ~context_busy[allocate_pointer] & ~wildcard_busy & credit & ~append_first;
+  assign issue_open = ~issuer_active & ~context_busy[allocate_pointer] & ~wildcard_busy & credit & ~append_first;
+  assign issue = stage_ready_to_issue & issue_open;
 
   // the issue needs only the segment's row map: occupied, the oldest entry's row, the rows that hold entries
   localparam int MAP_BITS = 1 + ROW_BITS + ROWS;
 
+  // both maps are read from flops, and the stage's kind picks one after the read
   logic [MAP_BITS-1:0] issue_map;
+  logic [MAP_BITS-1:0] stage_map;
+  logic [MAP_BITS-1:0] winner_map;
 
-  assign issue_map = row_maps[issue_segment*MAP_BITS +: MAP_BITS];
+  always_comb begin
+    stage_map = '0;
+    winner_map = '0;
+    for (int segment = 0; segment < SEGMENTS; segment++) begin
+      if (stage_select[segment]) begin
+        stage_map = stage_map | row_maps[segment*MAP_BITS +: MAP_BITS];
+      end
+      if (tree_winner_select[segment]) begin
+        winner_map = winner_map | row_maps[segment*MAP_BITS +: MAP_BITS];
+      end
+    end
+  end
+
+  // an append reserved in the last cycle reaches the summary only at the next edge
+  logic stage_appended;
+  logic winner_appended;
+
+  assign stage_appended = append_write & (append_issue_segment == stage_segment);
+  assign winner_appended = append_write & (append_issue_segment == tree_winner);
+  assign issue_map = map_wildcard ? (winner_appended ? append_write_map : winner_map) : (stage_appended ? append_write_map : stage_map);
   assign issue_first_row = issue_map[MAP_BITS-1] ? issue_map[ROWS +: ROW_BITS] : '0;
   assign issue_rows = issue_map[ROWS-1:0];
 
-  // the snapshot of valid entries and queue order follows a cycle later, without the append of that edge
+  // the snapshot of valid entries and queue order is read over the next two cycles; the summary then holds every
+  // append before the issue cycle and none after, and the removals of the issue cycle and both read cycles are masked
+  logic                snapshot_read;
   logic                snapshot_load;
   logic [1:0]          snapshot_context;
   logic [SEG_BITS-1:0] snapshot_segment;
+  logic [SLOTS-1:0]    snapshot_early_mask;
+  logic [SLOTS-1:0]    previous_mask;
+  logic [SEG_BITS-1:0] previous_segment;
   logic [SLOTS-1:0]    snapshot_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      snapshot_read <= 1'b0;
       snapshot_load <= 1'b0;
     end else begin
-      snapshot_load <= issue;
+      snapshot_read <= issue;
+      snapshot_load <= snapshot_read;
     end
   end
 
@@ -420,10 +524,22 @@ module tmu_lookup #(
     end
   end
 
-  assign lookup_read_segment = snapshot_segment;
+  assign lookup_issue = issue;
+  assign lookup_issue_select = select_wildcard ? tree_winner_select : stage_select;
+
+  always_ff @(posedge clk) begin
+    previous_mask <= decision_valid ? decision_mask : '0;
+    previous_segment <= decision_segment;
+  end
+
+  always_ff @(posedge clk) begin
+    snapshot_early_mask <= (((decision_segment == snapshot_segment) & decision_valid) ? decision_mask : '0)
+                           | ((previous_segment == snapshot_segment) ? previous_mask : '0);
+  end
+
   assign snapshot_valid = lookup_read_valid
-                          & ~(((decision_segment == snapshot_segment) & decision_valid) ? decision_mask : '0)
-                          & ~((stamp_write & (stamp_segment == snapshot_segment)) ? (SLOTS'(1) << stamp_slot) : '0);
+                          & ~snapshot_early_mask
+                          & ~(((decision_segment == snapshot_segment) & decision_valid) ? decision_mask : '0);
 
   // a held header that this lookup matches stays held until the lookup has decided
   assign issue_held = held_valid & (held_segment == issue_segment) & held_communicator_match & held_tag_match & held_source_match & ~(decision_valid & decision_consume) & ~issue_force_miss;
@@ -533,7 +649,7 @@ module tmu_lookup #(
 
   assign select_active = tag_valid[2] & (tag_context[2] == decide_pointer) & context_busy[decide_pointer];
   assign select_order = decider_order;
-  assign select_valid = decider_valid & ~((decision_valid & (decision_segment == decider_segment)) ? decision_mask : '0);
+  assign select_valid = decider_valid;
   assign row_slots = SLOTS'(4'hf) << (tag_row[2] * 4);
   assign select_read = decider_read | row_slots;
   assign select_held = decider_held & ~(decision_valid & decision_consume);
@@ -551,24 +667,24 @@ module tmu_lookup #(
     end
   end
 
-
   logic                 first_found;
   logic                 first_unread;
-  logic [SLOT_BITS-1:0] first_slot;
   logic                 match_found;
   logic [SLOT_BITS-1:0] match_slot;
 
-  // everything but this row's lane results is worked out per position from flops, so the lanes enter late
-  logic [SLOTS-1:0] position_unread;
-  logic [SLOTS-1:0] position_matched_before;
-  logic [SLOTS-1:0] position_in_row;
-  logic [SLOTS-1:0] position_matched;
-  logic [3:0]       lane_hit;
+  // the walk is worked out from flops: the first position that stops it (unread, or the best match so far), and
+  // for each lane whether its slot in this row comes before that stop, before the best match and before the other
+  // lanes' slots; the lane results then only choose among the four lanes
+  logic [SLOTS-1:0]      position_unread;
+  logic [SLOTS-1:0]      position_matched_before;
+  logic [4*SLOTS-1:0]    position_lane;
+  logic                  stop_found;
+  logic                  stop_unread;
+  logic [3:0]            lane_first;
+  logic [3:0]            lane_before_best;
+  logic [15:0]           lane_earlier;
 
   always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      lane_hit[lane] = lane_valid[lane] & (lane_match[lane] | lane_uncorrectable[lane]);
-    end
     for (int position = 0; position < SLOTS; position++) begin
       logic [SLOT_BITS-1:0] slot;
       logic present;
@@ -576,38 +692,51 @@ module tmu_lookup #(
       present = select_valid[slot];
       position_unread[position] = present & ~select_read[slot];
       position_matched_before[position] = present & decider_best & (slot == decider_best_slot);
-      position_in_row[position] = present & (ROW_BITS'(slot >> 2) == tag_row[2]);
-      position_matched[position] = position_matched_before[position] | (position_in_row[position] & lane_hit[slot[1:0]]);
+      for (int lane = 0; lane < 4; lane++) begin
+        position_lane[lane*SLOTS + position] = present & (slot[SLOT_BITS-1:2] == tag_row[2]) & (slot[1:0] == 2'(lane));
+      end
     end
   end
 
   always_comb begin
-    first_found = 1'b0;
-    first_unread = 1'b0;
-    first_slot = '0;
-    match_found = 1'b0;
-    match_slot = '0;
-    for (int position = SLOTS - 1; position >= 0; position--) begin
-      logic [SLOT_BITS-1:0] slot;
-      logic unread;
-      logic matched;
-      slot = select_order[position*SLOT_BITS +: SLOT_BITS];
-      unread = position_unread[position];
-      matched = position_matched[position];
-      if (unread | matched) begin
-        first_found = 1'b1;
-        first_unread = unread;
-        first_slot = slot;
+    logic [SLOTS-1:0]      stop_before;
+    logic [SLOTS-1:0]      best_before;
+    logic [4*SLOTS-1:0]    lane_seen;
+    logic [4*SLOTS-1:0]    lane_at;
+    for (int position = 0; position < SLOTS; position++) begin
+      logic [SLOTS-1:0] earlier;
+      earlier = (SLOTS'(1) << position) - SLOTS'(1);
+      stop_before[position] = ((position_unread | position_matched_before) & earlier) != '0;
+      best_before[position] = (position_matched_before & earlier) != '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_seen[lane*SLOTS + position] = (position_lane[lane*SLOTS +: SLOTS] & earlier) != '0;
       end
-      if (matched) begin
-        match_found = 1'b1;
-        match_slot = slot;
+    end
+    stop_found = 1'b0;
+    stop_unread = 1'b0;
+    for (int position = SLOTS - 1; position >= 0; position--) begin
+      if (position_unread[position] | position_matched_before[position]) begin
+        stop_found = 1'b1;
+        stop_unread = position_unread[position];
+      end
+    end
+    // positions past the count repeat slot 0, so only the first position of a slot counts
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_at[lane*SLOTS +: SLOTS] = position_lane[lane*SLOTS +: SLOTS] & ~lane_seen[lane*SLOTS +: SLOTS];
+      lane_first[lane] = (lane_at[lane*SLOTS +: SLOTS] & ~stop_before) != '0;
+      lane_before_best[lane] = (lane_at[lane*SLOTS +: SLOTS] & ~best_before) != '0;
+      for (int other = 0; other < 4; other++) begin
+        lane_earlier[other*4 + lane] = (lane_at[lane*SLOTS +: SLOTS] & lane_seen[other*SLOTS +: SLOTS]) != '0;
       end
     end
   end
 
+  logic [3:0]  lane_hit;
+  logic [3:0]  first_candidate;
+  logic [3:0]  match_candidate;
+  logic [3:0]  match_lane;
+  logic        first_in_row;
   logic        match_in_row;
-  logic [1:0]  match_lane;
   logic [19:0] match_source;
   logic        match_bad;
   logic        decide_hit;
@@ -617,16 +746,47 @@ module tmu_lookup #(
   logic [15:0] rebuilt_tags;
   logic [15:0] append_tag;
 
-  assign match_in_row = (match_slot >> 2) == SLOT_BITS'(tag_row[2]);
-  assign match_lane = match_slot[1:0];
-  assign match_source = match_in_row ? lane_source[match_lane*20 +: 20] : decider_best_source;
-  assign match_bad = match_in_row ? lane_uncorrectable[match_lane] : decider_best_bad;
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_hit[lane] = lane_valid[lane] & (lane_match[lane] | lane_uncorrectable[lane]);
+      first_candidate[lane] = lane_hit[lane] & lane_first[lane];
+      match_candidate[lane] = lane_hit[lane] & lane_before_best[lane];
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      match_lane[lane] = match_candidate[lane];
+      for (int other = 0; other < 4; other++) begin
+        if (other != lane) begin
+          match_lane[lane] = match_lane[lane] & ~(match_candidate[other] & lane_earlier[other*4 + lane]);
+        end
+      end
+    end
+  end
+
+  assign first_in_row = first_candidate != 4'd0;
+  assign match_in_row = match_candidate != 4'd0;
+  assign first_found = first_in_row | stop_found;
+  assign first_unread = ~first_in_row & stop_unread;
+  assign match_found = match_in_row | (position_matched_before != '0);
+  assign match_slot = match_in_row ? {tag_row[2], match_lane[2] | match_lane[3], match_lane[1] | match_lane[3]} : decider_best_slot;
+
+  always_comb begin
+    match_source = match_in_row ? 20'd0 : decider_best_source;
+    match_bad = match_in_row ? 1'b0 : decider_best_bad;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (match_lane[lane]) begin
+        match_source = match_source | lane_source[lane*20 +: 20];
+        match_bad = match_bad | lane_uncorrectable[lane];
+      end
+    end
+  end
 
   assign decide_hit = first_found & ~first_unread & ~decider_force_miss;
   assign decide_end = ~first_found | decider_force_miss;
   assign decide = select_active & (decide_hit | decide_end);
   assign scanned_all = (select_valid & ~select_read) == '0;
-  assign append_tag = (append_reserved & (append_segment == decider_segment)) ? (16'd1 << append_hash) : 16'd0;
+  // appends reach the tags from the write register, a cycle after the reservation; the scoreboard adds the
+  // reservation of the select cycle to the rebuilt bitmap
+  assign append_tag = (append_write & (append_write_segment == decider_segment)) ? (16'd1 << append_write_hash) : 16'd0;
   assign rebuilt_tags = decider_tags | row_tags | append_tag;
 
   always_ff @(posedge clk) begin
@@ -647,25 +807,24 @@ module tmu_lookup #(
     end
   end
 
+  // the decision's fields load every cycle and count only with decision_valid
   always_ff @(posedge clk) begin
-    if (decide) begin
-      decision_context <= decide_pointer;
-      decision_handle <= context_handle[decide_pointer];
-      decision_segment <= decider_segment;
-      decision_bitmap <= rebuilt_tags;
-      if (decide_hit) begin
-        decision_status <= match_bad ? 2'd3 : 2'd1;
-        decision_slot <= match_slot;
-        decision_source <= match_bad ? 20'd0 : match_source;
-      end else if (select_held & ~decider_force_miss) begin
-        decision_status <= 2'd2;
-        decision_slot <= '0;
-        decision_source <= held_envelope[19:0];
-      end else begin
-        decision_status <= 2'd0;
-        decision_slot <= '0;
-        decision_source <= '0;
-      end
+    decision_context <= decide_pointer;
+    decision_handle <= context_handle[decide_pointer];
+    decision_segment <= decider_segment;
+    decision_bitmap <= rebuilt_tags;
+    if (decide_hit) begin
+      decision_status <= match_bad ? 2'd3 : 2'd1;
+      decision_slot <= match_slot;
+      decision_source <= match_bad ? 20'd0 : match_source;
+    end else if (select_held & ~decider_force_miss) begin
+      decision_status <= 2'd2;
+      decision_slot <= '0;
+      decision_source <= held_envelope[19:0];
+    end else begin
+      decision_status <= 2'd0;
+      decision_slot <= '0;
+      decision_source <= '0;
     end
   end
 
@@ -680,6 +839,7 @@ module tmu_lookup #(
 
   always_ff @(posedge clk) begin
     decided_next_segment <= decide ? following_segment : staying_segment;
+    decided_next_select <= decide ? (SEGMENTS'(1) << following_segment) : (SEGMENTS'(1) << staying_segment);
   end
   assign decided_update = decision_valid & (decision_remove | decision_rebuild);
   assign decided_segment = decision_segment;
@@ -782,7 +942,7 @@ module tmu_lookup #(
         read_next[index] = '0;
         best_next[index] = 1'b0;
         held_next[index] = issue_held;
-        tags_next[index] = (append_reserved & (append_segment == issue_segment)) ? (16'd1 << append_hash) : 16'd0;
+        tags_next[index] = 16'd0;
       end else begin
         if (selecting) begin
           read_next[index] = select_read;
@@ -791,8 +951,8 @@ module tmu_lookup #(
           best_source_next[index] = match_source;
           best_bad_next[index] = match_bad;
           tags_next[index] = rebuilt_tags;
-        end else if (append_reserved & (append_segment == context_segment[index])) begin
-          tags_next[index] = context_tags[index] | (16'd1 << append_hash);
+        end else if (append_write & (append_write_segment == context_segment[index])) begin
+          tags_next[index] = context_tags[index] | (16'd1 << append_write_hash);
         end
         if (decision_valid & decision_consume) begin
           held_next[index] = 1'b0;
@@ -831,6 +991,11 @@ module tmu_lookup #(
     end
   end
 
+  // a removal by this decision reaches the next context's copy at once, since the contexts apply it an edge later
+  logic [SLOTS-1:0] following_removal;
+
+  assign following_removal = (decide_hit & (decider_segment == segment_next[following_pointer])) ? (SLOTS'(1) << match_slot) : '0;
+
   // copy of the deciding context, so that the select starts from flops and not from a four-way multiplexer
   always_ff @(posedge clk) begin
     if (decide) begin
@@ -838,7 +1003,7 @@ module tmu_lookup #(
       decider_force_miss <= force_miss_next[following_pointer];
       decider_segment <= segment_next[following_pointer];
       decider_order <= order_next[following_pointer];
-      decider_valid <= valid_next[following_pointer];
+      decider_valid <= valid_next[following_pointer] & ~following_removal;
       decider_read <= read_next[following_pointer];
       decider_best <= best_next[following_pointer];
       decider_best_slot <= best_slot_next[following_pointer];

@@ -3,6 +3,9 @@ module tmu_scoreboard #(
   localparam int SEG_BITS = $clog2(SEGMENTS),
   localparam int SLOTS = 1024 / SEGMENTS,
   localparam int SLOT_BITS = $clog2(SLOTS),
+  localparam int ROWS = SLOTS / 4,
+  localparam int ROW_BITS = SLOT_BITS - 2,
+  localparam int MAP_BITS = 1 + ROW_BITS + ROWS,
   localparam int COUNT_BITS = SLOT_BITS + 1,
   localparam int ORDER_BITS = SLOTS * SLOT_BITS
 ) (
@@ -30,30 +33,34 @@ module tmu_scoreboard #(
   input  logic [15:0]             decided_bitmap,
 
   // summary read ports
-  output logic [SEG_BITS-1:0]     append_read_segment,
   input  logic [SLOTS-1:0]        append_read_valid,
   input  logic [ORDER_BITS-1:0]   append_read_order,
   input  logic [COUNT_BITS-1:0]   append_read_count,
   input  logic [15:0]             append_read_bitmap,
 
-  output logic [SEG_BITS-1:0]     decided_read_segment,
   input  logic [SLOTS-1:0]        decided_read_valid,
   input  logic [ORDER_BITS-1:0]   decided_read_order,
   input  logic [COUNT_BITS-1:0]   decided_read_count,
   input  logic [15:0]             decided_read_bitmap,
 
-  // summary write ports
+  // summary write ports, registered
   output logic                    decided_write,
+  output logic [SEGMENTS-1:0]     decided_write_select,
   output logic [SLOTS-1:0]        decided_write_valid,
   output logic [ORDER_BITS-1:0]   decided_write_order,
   output logic [COUNT_BITS-1:0]   decided_write_count,
   output logic [15:0]             decided_write_bitmap,
 
   output logic                    append_write,
+  output logic [SEGMENTS-1:0]     append_write_select,
+  output logic [SEG_BITS-1:0]     append_write_segment,
+  output logic [SEG_BITS-1:0]     append_issue_segment,
   output logic [SLOTS-1:0]        append_write_valid,
   output logic [ORDER_BITS-1:0]   append_write_order,
   output logic [COUNT_BITS-1:0]   append_write_count,
   output logic [15:0]             append_write_bitmap,
+  output logic [MAP_BITS-1:0]     append_write_map,
+  output logic [3:0]              append_write_hash,
 
   output logic                    stamp_write,
   output logic [SEG_BITS-1:0]     stamp_segment,
@@ -75,7 +82,22 @@ module tmu_scoreboard #(
   output logic [63:0]             access_data
 );
 
-  // both engines work from registered copies of their segment, read a cycle ahead with that edge's writes forwarded
+  // new state of the two engines' segments, written to the summary a cycle later
+  logic [SLOTS-1:0]      decided_result_valid;
+  logic [ORDER_BITS-1:0] decided_result_order;
+  logic [COUNT_BITS-1:0] decided_result_count;
+  logic [15:0]           decided_result_bitmap;
+  logic                  append_result;
+  logic [SLOTS-1:0]      append_result_valid;
+  logic [ORDER_BITS-1:0] append_result_order;
+  logic [COUNT_BITS-1:0] append_result_count;
+  logic [15:0]           append_result_bitmap;
+  logic [SEG_BITS-1:0]   decided_write_segment;
+
+  // both engines work from registered copies of their segment, read a cycle ahead; the summary lags the engines
+  // by two edges, so the results of this cycle and the registered writes are forwarded, newest first. The append
+  // engine's own result is not forwarded to its copy: its header leaves with the reservation, and the next one
+  // reads two edges later at the earliest.
   logic [SLOTS-1:0]      append_snapshot_valid;
   logic [ORDER_BITS-1:0] append_snapshot_order;
   logic [COUNT_BITS-1:0] append_snapshot_count;
@@ -85,35 +107,64 @@ module tmu_scoreboard #(
   logic [COUNT_BITS-1:0] decided_snapshot_count;
   logic [15:0]           decided_snapshot_bitmap;
 
-  assign append_read_segment = append_segment;
-  assign decided_read_segment = decided_next_segment;
+  logic [COUNT_BITS-1:0] append_count_next;
+  logic [SLOTS-1:0]      append_snapshot_last;
 
-  always_ff @(posedge clk) begin
-    if (decided_write & (decided_segment == append_segment)) begin
-      append_snapshot_valid <= decided_write_valid;
-      append_snapshot_order <= decided_write_order;
-      append_snapshot_count <= decided_write_count;
-      append_snapshot_bitmap <= decided_write_bitmap;
-    end else if (append_write) begin
-      append_snapshot_valid <= append_write_valid;
-      append_snapshot_order <= append_write_order;
-      append_snapshot_count <= append_write_count;
-      append_snapshot_bitmap <= append_write_bitmap;
+  always_comb begin
+    if (decided_update & (decided_segment == append_segment)) begin
+      append_count_next = decided_result_count;
+    end else if (decided_write & (decided_write_segment == append_segment)) begin
+      append_count_next = decided_write_count;
+    end else if (append_write & (append_write_segment == append_segment)) begin
+      append_count_next = append_write_count;
     end else begin
-      append_snapshot_valid <= append_read_valid;
-      append_snapshot_order <= append_read_order;
-      append_snapshot_count <= append_read_count;
-      append_snapshot_bitmap <= append_read_bitmap;
+      append_count_next = append_read_count;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (decided_write & (decided_segment == decided_next_segment)) begin
+    if (decided_update & (decided_segment == append_segment)) begin
+      append_snapshot_valid <= decided_result_valid;
+      append_snapshot_order <= decided_result_order;
+      append_snapshot_bitmap <= decided_result_bitmap;
+    end else if (decided_write & (decided_write_segment == append_segment)) begin
+      append_snapshot_valid <= decided_write_valid;
+      append_snapshot_order <= decided_write_order;
+      append_snapshot_bitmap <= decided_write_bitmap;
+    end else if (append_write & (append_write_segment == append_segment)) begin
+      append_snapshot_valid <= append_write_valid;
+      append_snapshot_order <= append_write_order;
+      append_snapshot_bitmap <= append_write_bitmap;
+    end else begin
+      append_snapshot_valid <= append_read_valid;
+      append_snapshot_order <= append_read_order;
+      append_snapshot_bitmap <= append_read_bitmap;
+    end
+  end
+
+  // the count and a one-hot of the youngest entry's position, none when empty
+  always_ff @(posedge clk) begin
+    append_snapshot_count <= append_count_next;
+    append_snapshot_last <= (append_count_next == '0) ? '0 : (SLOTS'(1) << (append_count_next[SLOT_BITS-1:0] - SLOT_BITS'(1)));
+  end
+
+  always_ff @(posedge clk) begin
+    if (decided_update & (decided_segment == decided_next_segment)) begin
+      decided_snapshot_valid <= decided_result_valid;
+      decided_snapshot_order <= decided_result_order;
+      decided_snapshot_count <= decided_result_count;
+      decided_snapshot_bitmap <= decided_result_bitmap;
+    end else if (append_result & (append_segment == decided_next_segment)) begin
+      decided_snapshot_valid <= append_result_valid;
+      decided_snapshot_order <= append_result_order;
+      decided_snapshot_count <= append_result_count;
+      decided_snapshot_bitmap <= append_result_bitmap;
+    end else if (decided_write & (decided_write_segment == decided_next_segment)) begin
       decided_snapshot_valid <= decided_write_valid;
       decided_snapshot_order <= decided_write_order;
       decided_snapshot_count <= decided_write_count;
       decided_snapshot_bitmap <= decided_write_bitmap;
-    end else if (append_write & (append_segment == decided_next_segment)) begin
+    end else if (append_write & (append_write_segment == decided_next_segment)) begin
       decided_snapshot_valid <= append_write_valid;
       decided_snapshot_order <= append_write_order;
       decided_snapshot_count <= append_write_count;
@@ -126,67 +177,79 @@ module tmu_scoreboard #(
     end
   end
 
-  // append engine: a slot in the row of the youngest entry, else the lowest free slot
-  logic                  full;
-  logic [SLOT_BITS-1:0]  youngest_position;
-  logic [SLOT_BITS-1:0]  youngest;
-  logic [SLOTS-1:0]      free;
-  logic [SLOTS-1:0]      free_in_row;
-  logic [SLOTS-1:0]      choice_set;
-  logic [SLOT_BITS-1:0]  choice;
-  logic                  same_segment;
+  // append engine: a slot in the row of the youngest entry, else the lowest free slot; the pick in every row and
+  // the lowest free slot come from flops, and the youngest entry's row only chooses among them
+  logic                      full;
+  logic [SLOTS-1:0]          free;
+  logic [ROWS-1:0]           youngest_row;
+  logic [ROWS-1:0]           row_free;
+  logic [ROWS-1:0][1:0]      row_pick;
+  logic [SLOT_BITS-1:0]      lowest_free;
+  logic [ROW_BITS-1:0]       chosen_row;
+  logic [1:0]                chosen_pick;
+  logic                      in_row;
+  logic [SLOT_BITS-1:0]      choice;
+  logic                      same_segment;
 
   assign full = append_snapshot_count == COUNT_BITS'(SLOTS);
-  assign youngest_position = append_snapshot_count[SLOT_BITS-1:0] - SLOT_BITS'(1);
-  always_comb begin
-    youngest = '0;
-    for (int position = 0; position < SLOTS; position++) begin
-      if (youngest_position == SLOT_BITS'(position)) begin
-        youngest = append_snapshot_order[position*SLOT_BITS +: SLOT_BITS];
-      end
-    end
-  end
   assign free = ~append_snapshot_valid;
 
   always_comb begin
-    free_in_row = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if ((slot >> 2) == (youngest >> 2)) begin
-        free_in_row[slot] = free[slot];
+    youngest_row = '0;
+    for (int position = 0; position < SLOTS; position++) begin
+      for (int row = 0; row < ROWS; row++) begin
+        if (append_snapshot_order[position*SLOT_BITS+2 +: ROW_BITS] == ROW_BITS'(row)) begin
+          youngest_row[row] = youngest_row[row] | append_snapshot_last[position];
+        end
       end
     end
-    if (append_snapshot_count == '0) begin
-      free_in_row = '0;
+    for (int row = 0; row < ROWS; row++) begin
+      row_free[row] = free[row*4 +: 4] != 4'd0;
+      if (free[row*4]) begin
+        row_pick[row] = 2'd0;
+      end else if (free[row*4+1]) begin
+        row_pick[row] = 2'd1;
+      end else if (free[row*4+2]) begin
+        row_pick[row] = 2'd2;
+      end else begin
+        row_pick[row] = 2'd3;
+      end
     end
-  end
-
-  assign choice_set = (free_in_row != '0) ? free_in_row : free;
-
-  always_comb begin
-    choice = '0;
+    lowest_free = '0;
     for (int slot = SLOTS - 1; slot >= 0; slot--) begin
-      if (choice_set[slot]) begin
-        choice = SLOT_BITS'(slot);
+      if (free[slot]) begin
+        lowest_free = SLOT_BITS'(slot);
+      end
+    end
+    chosen_row = '0;
+    chosen_pick = '0;
+    for (int row = 0; row < ROWS; row++) begin
+      if (youngest_row[row]) begin
+        chosen_row = chosen_row | ROW_BITS'(row);
+        chosen_pick = chosen_pick | row_pick[row];
       end
     end
   end
+
+  assign in_row = (youngest_row & row_free) != '0;
+  assign choice = in_row ? {chosen_row, chosen_pick} : lowest_free;
 
   assign append_reserved = append_valid & ~full;
   assign append_slot = choice;
 
   always_comb begin
-    append_write_order = append_snapshot_order;
+    append_result_order = append_snapshot_order;
     for (int position = 0; position < SLOTS; position++) begin
       if (append_snapshot_count[SLOT_BITS-1:0] == SLOT_BITS'(position)) begin
-        append_write_order[position*SLOT_BITS +: SLOT_BITS] = choice;
+        append_result_order[position*SLOT_BITS +: SLOT_BITS] = choice;
       end
     end
   end
 
-  assign append_write = append_reserved;
-  assign append_write_valid = append_snapshot_valid | (SLOTS'(1) << choice);
-  assign append_write_count = append_snapshot_count + COUNT_BITS'(1);
-  assign append_write_bitmap = append_snapshot_bitmap | (16'd1 << append_hash);
+  assign append_result = append_reserved;
+  assign append_result_valid = append_snapshot_valid | (SLOTS'(1) << choice);
+  assign append_result_count = append_snapshot_count + COUNT_BITS'(1);
+  assign append_result_bitmap = append_snapshot_bitmap | (16'd1 << append_hash);
 
   // stamps follow one cycle after the reservation
   always_ff @(posedge clk) begin
@@ -198,12 +261,10 @@ module tmu_scoreboard #(
   end
 
   always_ff @(posedge clk) begin
-    if (append_reserved) begin
-      stamp_segment <= append_segment;
-      stamp_slot <= choice;
-      stamp_arrival <= append_arrival;
-      stamp_era <= (era_pulse & (append_era != 2'd3)) ? append_era + 2'd1 : append_era;
-    end
+    stamp_segment <= append_segment;
+    stamp_slot <= choice;
+    stamp_arrival <= append_arrival;
+    stamp_era <= (era_pulse & (append_era != 2'd3)) ? append_era + 2'd1 : append_era;
   end
 
   // decision engine: removal closes the gap in the queue order
@@ -213,6 +274,7 @@ module tmu_scoreboard #(
   logic [COUNT_BITS-1:0] remaining;
   logic [SLOTS-1:0]      remaining_valid;
   logic [15:0]           kept_bitmap;
+  logic [15:0]           pending_tag;
 
   assign same_segment = append_reserved & decided_update & (append_segment == decided_segment);
 
@@ -220,9 +282,8 @@ module tmu_scoreboard #(
     for (int position = 0; position < SLOTS; position++) begin
       position_hit[position] = decided_snapshot_order[position*SLOT_BITS +: SLOT_BITS] == decided_slot;
     end
-    at_or_after[0] = position_hit[0];
-    for (int position = 1; position < SLOTS; position++) begin
-      at_or_after[position] = at_or_after[position-1] | position_hit[position];
+    for (int position = 0; position < SLOTS; position++) begin
+      at_or_after[position] = (position_hit & ((SLOTS'(2) << position) - SLOTS'(1))) != '0;
     end
   end
 
@@ -239,26 +300,79 @@ module tmu_scoreboard #(
 
   assign remaining = decided_remove ? decided_snapshot_count - COUNT_BITS'(1) : decided_snapshot_count;
   assign remaining_valid = decided_remove ? decided_snapshot_valid & ~(SLOTS'(1) << decided_slot) : decided_snapshot_valid;
-  assign kept_bitmap = decided_rebuild ? decided_bitmap : decided_snapshot_bitmap;
+  // the rebuilt bitmap holds the appends up to the cycle before the select; the one of the select cycle is in
+  // the write register now
+  assign kept_bitmap = decided_rebuild ? decided_bitmap | pending_tag : decided_snapshot_bitmap;
+  assign pending_tag = (append_write & (append_write_segment == decided_segment)) ? (16'd1 << append_write_hash) : 16'd0;
 
   always_comb begin
-    decided_write_order = closed_order;
-    decided_write_valid = remaining_valid;
-    decided_write_count = remaining;
-    decided_write_bitmap = (remaining == '0) ? 16'd0 : kept_bitmap;
+    decided_result_order = closed_order;
+    decided_result_valid = remaining_valid;
+    decided_result_count = remaining;
+    decided_result_bitmap = (remaining == '0) ? 16'd0 : kept_bitmap;
     if (same_segment) begin
       for (int position = 0; position < SLOTS; position++) begin
         if (remaining[SLOT_BITS-1:0] == SLOT_BITS'(position)) begin
-          decided_write_order[position*SLOT_BITS +: SLOT_BITS] = choice;
+          decided_result_order[position*SLOT_BITS +: SLOT_BITS] = choice;
         end
       end
-      decided_write_valid = remaining_valid | (SLOTS'(1) << choice);
-      decided_write_count = remaining + COUNT_BITS'(1);
-      decided_write_bitmap = ((remaining == '0) ? 16'd0 : kept_bitmap) | (16'd1 << append_hash);
+      decided_result_valid = remaining_valid | (SLOTS'(1) << choice);
+      decided_result_count = remaining + COUNT_BITS'(1);
+      decided_result_bitmap = ((remaining == '0) ? 16'd0 : kept_bitmap) | (16'd1 << append_hash);
     end
   end
 
-  assign decided_write = decided_update;
+  // write registers: the new state and a one-hot segment enable for each engine
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decided_write <= 1'b0;
+      decided_write_select <= '0;
+      append_write <= 1'b0;
+      append_write_select <= '0;
+    end else begin
+      decided_write <= decided_update;
+      decided_write_select <= decided_update ? (SEGMENTS'(1) << decided_segment) : '0;
+      append_write <= append_result;
+      append_write_select <= append_result ? (SEGMENTS'(1) << append_segment) : '0;
+    end
+  end
+
+  // row map of the registered append, for a lookup issue in the cycle before it lands
+  logic [ROWS-1:0] append_write_rows;
+
+  for (genvar row = 0; row < ROWS; row++) begin : gen_row
+    assign append_write_rows[row] = append_write_valid[row*4 +: 4] != 4'd0;
+  end
+
+  assign append_write_map = {1'b1, append_write_order[SLOT_BITS-1:2], append_write_rows};
+
+  // the lookup's issue compares the registered append's segment in its map path, so it has a copy of its own,
+  // kept apart from the other by its reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      append_issue_segment <= '0;
+    end else begin
+      append_issue_segment <= append_segment;
+    end
+  end
+
+  // the data registers load every cycle and count only with their write flag
+  always_ff @(posedge clk) begin
+    decided_write_segment <= decided_segment;
+    decided_write_valid <= decided_result_valid;
+    decided_write_order <= decided_result_order;
+    decided_write_count <= decided_result_count;
+    decided_write_bitmap <= decided_result_bitmap;
+  end
+
+  always_ff @(posedge clk) begin
+    append_write_segment <= append_segment;
+    append_write_hash <= append_hash;
+    append_write_valid <= append_result_valid;
+    append_write_order <= append_result_order;
+    append_write_count <= append_result_count;
+    append_write_bitmap <= append_result_bitmap;
+  end
 
   // memory port: the write of a reservation wins the next cycle
   logic                 write_pending;
@@ -275,10 +389,8 @@ module tmu_scoreboard #(
   end
 
   always_ff @(posedge clk) begin
-    if (append_reserved) begin
-      write_segment <= append_segment;
-      write_slot <= choice;
-    end
+    write_segment <= append_segment;
+    write_slot <= choice;
   end
 
   always_comb begin

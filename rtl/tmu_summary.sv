@@ -6,7 +6,8 @@ module tmu_summary #(
   localparam int ROWS = SLOTS / 4,
   localparam int ROW_BITS = SLOT_BITS - 2,
   localparam int COUNT_BITS = SLOT_BITS + 1,
-  localparam int ORDER_BITS = SLOTS * SLOT_BITS
+  localparam int ORDER_BITS = SLOTS * SLOT_BITS,
+  localparam int GROUPS = SEGMENTS / 8
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -14,7 +15,7 @@ module tmu_summary #(
 
   // decision update, with a same-segment append folded in
   input  logic                    decided_write,
-  input  logic [SEG_BITS-1:0]     decided_segment,
+  input  logic [SEGMENTS-1:0]     decided_select,
   input  logic [SLOTS-1:0]        decided_valid,
   input  logic [ORDER_BITS-1:0]   decided_order,
   input  logic [COUNT_BITS-1:0]   decided_count,
@@ -22,7 +23,7 @@ module tmu_summary #(
 
   // append update
   input  logic                    append_write,
-  input  logic [SEG_BITS-1:0]     append_segment,
+  input  logic [SEGMENTS-1:0]     append_select,
   input  logic [SLOTS-1:0]        append_valid,
   input  logic [ORDER_BITS-1:0]   append_order,
   input  logic [COUNT_BITS-1:0]   append_count,
@@ -39,19 +40,20 @@ module tmu_summary #(
   input  logic                    arrival_step,
 
   // read ports
-  input  logic [SEG_BITS-1:0]     append_read_segment,
+  input  logic [SEGMENTS-1:0]     append_read_select,
   output logic [SLOTS-1:0]        append_read_valid,
   output logic [ORDER_BITS-1:0]   append_read_order,
   output logic [COUNT_BITS-1:0]   append_read_count,
   output logic [15:0]             append_read_bitmap,
 
-  input  logic [SEG_BITS-1:0]     decided_read_segment,
+  input  logic [SEGMENTS-1:0]     decided_read_select,
   output logic [SLOTS-1:0]        decided_read_valid,
   output logic [ORDER_BITS-1:0]   decided_read_order,
   output logic [COUNT_BITS-1:0]   decided_read_count,
   output logic [15:0]             decided_read_bitmap,
 
-  input  logic [SEG_BITS-1:0]     lookup_read_segment,
+  input  logic                    lookup_issue,
+  input  logic [SEGMENTS-1:0]     lookup_issue_select,
   output logic [SLOTS-1:0]        lookup_read_valid,
   output logic [ORDER_BITS-1:0]   lookup_read_order,
   output logic [SEGMENTS*(1+ROW_BITS+ROWS)-1:0] row_maps,
@@ -81,8 +83,8 @@ module tmu_summary #(
     logic segment_enable;
     logic segment_clk;
 
-    assign take_decided = decided_write & (decided_segment == segment);
-    assign take_append = append_write & (append_segment == segment) & ~take_decided;
+    assign take_decided = decided_select[segment];
+    assign take_append = append_select[segment] & ~take_decided;
     assign segment_enable = take_decided | take_append | ~rst_n;
 
     tmu_clock_gate u_gate (
@@ -187,7 +189,8 @@ module tmu_summary #(
     assign ages_next[segment*12 +: 12] = ((head_era == 2'd3) | head_age[11]) ? 12'd2048 : {1'b0, head_age[10:0]};
   end
 
-  // head ages for the tree, registered; they are a cycle behind whenever something changed at the last edge
+  // head ages for the tree, registered; they are a cycle behind whenever something changed at the last edge, and
+  // a registered write lands at the next edge
   logic changed;
 
   always_ff @(posedge clk) begin
@@ -202,20 +205,94 @@ module tmu_summary #(
     end
   end
 
-  assign ages_settled = ~changed;
+  assign ages_settled = ~changed & ~decided_write & ~append_write;
 
   // read ports
-  assign append_read_valid = all_valid[append_read_segment*SLOTS +: SLOTS];
-  assign append_read_order = all_order[append_read_segment*ORDER_BITS +: ORDER_BITS];
-  assign append_read_count = all_count[append_read_segment*COUNT_BITS +: COUNT_BITS];
-  assign append_read_bitmap = all_bitmap[append_read_segment*16 +: 16];
+  // the engines' ports are selected by one-hot registers of their own
+  always_comb begin
+    append_read_valid = '0;
+    append_read_order = '0;
+    append_read_count = '0;
+    append_read_bitmap = '0;
+    decided_read_valid = '0;
+    decided_read_order = '0;
+    decided_read_count = '0;
+    decided_read_bitmap = '0;
+    for (int segment = 0; segment < SEGMENTS; segment++) begin
+      if (append_read_select[segment]) begin
+        append_read_valid = append_read_valid | all_valid[segment*SLOTS +: SLOTS];
+        append_read_order = append_read_order | all_order[segment*ORDER_BITS +: ORDER_BITS];
+        append_read_count = append_read_count | all_count[segment*COUNT_BITS +: COUNT_BITS];
+        append_read_bitmap = append_read_bitmap | all_bitmap[segment*16 +: 16];
+      end
+      if (decided_read_select[segment]) begin
+        decided_read_valid = decided_read_valid | all_valid[segment*SLOTS +: SLOTS];
+        decided_read_order = decided_read_order | all_order[segment*ORDER_BITS +: ORDER_BITS];
+        decided_read_count = decided_read_count | all_count[segment*COUNT_BITS +: COUNT_BITS];
+        decided_read_bitmap = decided_read_bitmap | all_bitmap[segment*16 +: 16];
+      end
+    end
+  end
 
-  assign decided_read_valid = all_valid[decided_read_segment*SLOTS +: SLOTS];
-  assign decided_read_order = all_order[decided_read_segment*ORDER_BITS +: ORDER_BITS];
-  assign decided_read_count = all_count[decided_read_segment*COUNT_BITS +: COUNT_BITS];
-  assign decided_read_bitmap = all_bitmap[decided_read_segment*16 +: 16];
+  // the lookup port reads in the two cycles after the issue: the segment within its group of eight, then the group
+  logic [SEGMENTS-1:0]                lookup_select;
+  logic [GROUPS-1:0]                  lookup_group;
+  logic                               lookup_reading;
+  logic                               group_clk;
+  logic [GROUPS-1:0][SLOTS-1:0]       group_valid_next;
+  logic [GROUPS-1:0][ORDER_BITS-1:0]  group_order_next;
+  logic [GROUPS-1:0][SLOTS-1:0]       group_valid;
+  logic [GROUPS-1:0][ORDER_BITS-1:0]  group_order;
 
-  assign lookup_read_valid = all_valid[lookup_read_segment*SLOTS +: SLOTS];
-  assign lookup_read_order = all_order[lookup_read_segment*ORDER_BITS +: ORDER_BITS];
+  always_ff @(posedge clk) begin
+    lookup_select <= lookup_issue_select;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_reading <= 1'b0;
+    end else begin
+      lookup_reading <= lookup_issue;
+    end
+  end
+
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      group_valid_next[group] = '0;
+      group_order_next[group] = '0;
+      for (int member = 0; member < 8; member++) begin
+        if (lookup_select[group*8 + member]) begin
+          group_valid_next[group] = group_valid_next[group] | all_valid[(group*8 + member)*SLOTS +: SLOTS];
+          group_order_next[group] = group_order_next[group] | all_order[(group*8 + member)*ORDER_BITS +: ORDER_BITS];
+        end
+      end
+    end
+  end
+
+  tmu_clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (lookup_reading),
+    .test_enable (scan_enable),
+    .gated_clk   (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
+    group_valid <= group_valid_next;
+    group_order <= group_order_next;
+    for (int group = 0; group < GROUPS; group++) begin
+      lookup_group[group] <= lookup_select[group*8 +: 8] != 8'd0;
+    end
+  end
+
+  always_comb begin
+    lookup_read_valid = '0;
+    lookup_read_order = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      if (lookup_group[group]) begin
+        lookup_read_valid = lookup_read_valid | group_valid[group];
+        lookup_read_order = lookup_read_order | group_order[group];
+      end
+    end
+  end
 
 endmodule

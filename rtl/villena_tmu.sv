@@ -132,6 +132,7 @@ module villena_tmu #(
   // header classifier
   logic                append_valid;
   logic [SEG_BITS-1:0] append_segment;
+  logic [SEGMENTS-1:0] append_select;
   logic [3:0]          append_hash;
   logic [11:0]         append_arrival;
   logic [1:0]          append_era;
@@ -144,6 +145,7 @@ module villena_tmu #(
   logic                arrival_step;
   logic                held_valid;
   logic [SEG_BITS-1:0] held_segment;
+  logic [SEGMENTS-1:0] held_select;
   logic [56:0]         held_envelope;
   logic                held_pinned;
   logic                held_consume;
@@ -160,6 +162,7 @@ module villena_tmu #(
     .bin_table         (bin_table),
     .append_valid      (append_valid),
     .append_segment    (append_segment),
+    .append_select     (append_select),
     .append_hash       (append_hash),
     .append_arrival    (append_arrival),
     .append_era        (append_era),
@@ -171,6 +174,7 @@ module villena_tmu #(
     .arrival_step      (arrival_step),
     .held_valid        (held_valid),
     .held_segment      (held_segment),
+    .held_select       (held_select),
     .held_envelope     (held_envelope),
     .held_pinned       (held_pinned),
     .held_consume      (held_consume),
@@ -185,27 +189,33 @@ module villena_tmu #(
   logic                   decided_rebuild;
   logic [15:0]            decided_bitmap;
 
-  logic [SEG_BITS-1:0]    append_read_segment;
   logic [SLOTS-1:0]       append_read_valid;
   logic [ORDER_BITS-1:0]  append_read_order;
   logic [COUNT_BITS-1:0]  append_read_count;
   logic [15:0]            append_read_bitmap;
-  logic [SEG_BITS-1:0]    decided_read_segment;
+  logic [SEGMENTS-1:0]    decided_next_select;
   logic [SLOTS-1:0]       decided_read_valid;
   logic [ORDER_BITS-1:0]  decided_read_order;
   logic [COUNT_BITS-1:0]  decided_read_count;
   logic [15:0]            decided_read_bitmap;
-  logic [SEG_BITS-1:0]    lookup_read_segment;
+  logic                   lookup_issue;
+  logic [SEGMENTS-1:0]    lookup_issue_select;
   logic [SLOTS-1:0]       lookup_read_valid;
   logic [ORDER_BITS-1:0]  lookup_read_order;
   logic [SEGMENTS*(1+ROW_BITS+ROWS)-1:0] row_maps;
 
   logic                   decided_write;
+  logic [SEGMENTS-1:0]    decided_write_select;
   logic [SLOTS-1:0]       decided_write_valid;
   logic [ORDER_BITS-1:0]  decided_write_order;
   logic [COUNT_BITS-1:0]  decided_write_count;
   logic [15:0]            decided_write_bitmap;
   logic                   append_write;
+  logic [SEGMENTS-1:0]    append_write_select;
+  logic [SEG_BITS-1:0]    append_write_segment;
+  logic [SEG_BITS-1:0]    append_issue_segment;
+  logic [1+ROW_BITS+ROWS-1:0] append_write_map;
+  logic [3:0]             append_write_hash;
   logic [SLOTS-1:0]       append_write_valid;
   logic [ORDER_BITS-1:0]  append_write_order;
   logic [COUNT_BITS-1:0]  append_write_count;
@@ -238,13 +248,13 @@ module villena_tmu #(
     .rst_n                (core_reset_n),
     .scan_enable          (scan_en),
     .decided_write        (decided_write),
-    .decided_segment      (decided_segment),
+    .decided_select       (decided_write_select),
     .decided_valid        (decided_write_valid),
     .decided_order        (decided_write_order),
     .decided_count        (decided_write_count),
     .decided_bitmap       (decided_write_bitmap),
     .append_write         (append_write),
-    .append_segment       (append_segment),
+    .append_select        (append_write_select),
     .append_valid         (append_write_valid),
     .append_order         (append_write_order),
     .append_count         (append_write_count),
@@ -257,17 +267,18 @@ module villena_tmu #(
     .era_pulse            (era_pulse),
     .arrival_now          (arrival_now),
     .arrival_step         (arrival_step),
-    .append_read_segment  (append_read_segment),
+    .append_read_select   (append_select),
     .append_read_valid    (append_read_valid),
     .append_read_order    (append_read_order),
     .append_read_count    (append_read_count),
     .append_read_bitmap   (append_read_bitmap),
-    .decided_read_segment (decided_read_segment),
+    .decided_read_select  (decided_next_select),
     .decided_read_valid   (decided_read_valid),
     .decided_read_order   (decided_read_order),
     .decided_read_count   (decided_read_count),
     .decided_read_bitmap  (decided_read_bitmap),
-    .lookup_read_segment  (lookup_read_segment),
+    .lookup_issue         (lookup_issue),
+    .lookup_issue_select  (lookup_issue_select),
     .lookup_read_valid    (lookup_read_valid),
     .lookup_read_order    (lookup_read_order),
     .row_maps             (row_maps),
@@ -298,26 +309,30 @@ module villena_tmu #(
     .decided_slot         (decided_slot),
     .decided_rebuild      (decided_rebuild),
     .decided_bitmap       (decided_bitmap),
-    .append_read_segment  (append_read_segment),
     .append_read_valid    (append_read_valid),
     .append_read_order    (append_read_order),
     .append_read_count    (append_read_count),
     .append_read_bitmap   (append_read_bitmap),
-    .decided_read_segment (decided_read_segment),
     .decided_read_valid   (decided_read_valid),
     .decided_read_order   (decided_read_order),
     .decided_read_count   (decided_read_count),
     .decided_read_bitmap  (decided_read_bitmap),
     .decided_write        (decided_write),
+    .decided_write_select (decided_write_select),
     .decided_write_valid  (decided_write_valid),
     .decided_write_order  (decided_write_order),
     .decided_write_count  (decided_write_count),
     .decided_write_bitmap (decided_write_bitmap),
     .append_write         (append_write),
+    .append_write_select  (append_write_select),
+    .append_write_segment (append_write_segment),
+    .append_issue_segment (append_issue_segment),
     .append_write_valid   (append_write_valid),
     .append_write_order   (append_write_order),
     .append_write_count   (append_write_count),
     .append_write_bitmap  (append_write_bitmap),
+    .append_write_map     (append_write_map),
+    .append_write_hash    (append_write_hash),
     .stamp_write          (stamp_write),
     .stamp_segment        (stamp_segment),
     .stamp_slot           (stamp_slot),
@@ -342,19 +357,21 @@ module villena_tmu #(
   logic                tree_done;
   logic                tree_found;
   logic [SEG_BITS-1:0] tree_winner;
+  logic [SEGMENTS-1:0] tree_winner_select;
 
   tmu_min_tree #(
     .SEGMENTS (SEGMENTS)
   ) u_min_tree (
-    .clk         (core_clk),
-    .rst_n       (core_reset_n),
-    .scan_enable (scan_en),
-    .start       (tree_start),
-    .candidates  (tree_candidates),
-    .ages        (head_ages),
-    .done        (tree_done),
-    .found       (tree_found),
-    .winner      (tree_winner)
+    .clk           (core_clk),
+    .rst_n         (core_reset_n),
+    .scan_enable   (scan_en),
+    .start         (tree_start),
+    .candidates    (tree_candidates),
+    .ages          (head_ages),
+    .done          (tree_done),
+    .found         (tree_found),
+    .winner        (tree_winner),
+    .winner_select (tree_winner_select)
   );
 
   // memory banks and compare lanes
@@ -425,13 +442,15 @@ module villena_tmu #(
     .lkp_ready               (lookup_ready),
     .lkp_fields              (lkp_data[90:0]),
     .bin_table               (bin_table),
-    .lookup_read_segment     (lookup_read_segment),
+    .lookup_issue            (lookup_issue),
+    .lookup_issue_select     (lookup_issue_select),
     .lookup_read_valid       (lookup_read_valid),
     .lookup_read_order       (lookup_read_order),
     .row_maps                (row_maps),
-    .stamp_write             (stamp_write),
-    .stamp_segment           (stamp_segment),
-    .stamp_slot              (stamp_slot),
+    .append_write            (append_write),
+    .append_write_segment    (append_write_segment),
+    .append_issue_segment    (append_issue_segment),
+    .append_write_map        (append_write_map),
     .occupied                (occupied),
     .bitmaps                 (bitmaps),
     .ages_settled            (ages_settled),
@@ -440,15 +459,15 @@ module villena_tmu #(
     .tree_done               (tree_done),
     .tree_found              (tree_found),
     .tree_winner             (tree_winner),
+    .tree_winner_select      (tree_winner_select),
     .held_valid              (held_valid),
     .held_segment            (held_segment),
+    .held_select             (held_select),
     .held_envelope           (held_envelope),
     .held_pinned             (held_pinned),
     .held_consume            (held_consume),
     .append_first            (append_first),
-    .append_reserved         (append_reserved),
-    .append_segment          (append_segment),
-    .append_hash             (append_hash),
+    .append_write_hash       (append_write_hash),
     .read_request            (read_request),
     .read_row                (read_row),
     .read_granted            (read_granted),
@@ -464,6 +483,7 @@ module villena_tmu #(
     .lane_source             (lane_source),
     .lane_hash               (lane_hash),
     .decided_next_segment    (decided_next_segment),
+    .decided_next_select     (decided_next_select),
     .decided_update          (decided_update),
     .decided_segment         (decided_segment),
     .decided_remove          (decided_remove),
