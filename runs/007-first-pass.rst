@@ -225,3 +225,29 @@ route's database was copied by hand in place of the detailed route
 Its database, DEF, netlist and GDS hold the placed cells, the clock tree, the
 power grid and no signal wiring. The committed flow still runs the detailed
 route in that place.
+
+The whole sign-off run
+----------------------
+
+``signoff run signoff/villena_tmu.toml -j 8 --record`` ran on that layout at
+commit 7678ed2 (the RTL of run 005) in 21 minutes and ended in SIGNOFF FAIL:
+13 checks passed (lock, design, bench, coverage, mutants, gatesim, size,
+equiv, rtl, placement, macros, grid, goals) and 15 failed.
+
+- parasitics, slack, clocks, electrical, sdc, constrained, exceptions,
+  corners, power and ir could not run: ``extraction found no routed net``.
+- routing and lvs: 178,260 signal nets open, as expected without detailed
+  routing, and one short of ``VDD`` to ``VSS`` on M8.
+- drc: ``V6.S.1-2-3`` (19,104), ``V8.S.1-2`` (7,590), ``V8.W.1`` (3,169),
+  ``M8.S.1`` (284) and ``M6.W.2`` (87), all in the power grid.
+- structure: the unread header and lookup bits were listed as ranges, which
+  match no name; crossings: the ring handshake and the resets had no
+  ``[[crossing]]`` entry.
+
+A script over the final database found 3,561 ``via7_8`` and ``via8_9`` cuts
+of one supply's M2-to-M9 stacks that overlap the other supply's M8 straps,
+because the M8 mesh is a grid of its own laid over the stacks of the core
+grid. That is the source of the short and of most M8 and V8 markers; the V6
+markers are the stacks' default cut pitch. Both need the grid rebuilt, which
+was not done in this pass. The structure and crossing entries were corrected
+in the configuration afterwards and have not been run again.

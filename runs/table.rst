@@ -61,3 +61,66 @@ SS for setup and at FF for hold, areas in um2.
      -
      -
      - 26,336 (58.5%)
+   * - 007
+     - RTL of run 005, 172,374 cells placed
+     - clock tree and repair
+     - -0.378
+     - -899.0
+     - 0.004
+     -
+     -
+     - 28,450 (63.2%)
+   * - 007
+     - same
+     - global route, 5 overflow iterations
+     - -1.970
+     - -3,849.6
+     - -0.254
+     - 522,577
+     -
+     - 28,476 (63.3%)
+   * - 007
+     - same
+     - detailed route (stopped at 36.7 GB in its first iteration)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 007
+     - same, global route in place of the detailed route
+     - whole sign-off run: SIGNOFF FAIL, 13 passed, 15 failed
+     -
+     -
+     -
+     -
+     - 30,234 markers in the grid
+     -
+   * - 008
+     - RTL of place-03, 151,265 cells
+     - detailed placement
+     - -0.028
+     - -0.298
+     - -0.010
+     -
+     -
+     - 58.2%
+   * - 008
+     - same
+     - clock tree and repair
+     - -0.063
+     - -11.804
+     - 0.001
+     -
+     -
+     - 62.8%
+   * - 008
+     - same
+     - global route, 5 overflow iterations, no repair
+     - -0.352
+     - -224.5
+     - -0.118
+     - 13,567
+     -
+     - 62.8%

@@ -18,15 +18,16 @@ on its east side. The NIC carries four copies.
 | specific-source latency, match in the first row read | at most 6 cycles | 6 cycles | bench `latency` |
 | wildcard-source latency, match in the first row read | at most 10 cycles | 10 cycles | bench `latency` |
 | sustained throughput, 64 segments | 5.0 cycles a pair | 5.00 cycles a pair | bench `workload` |
-| `core_clk` at SS after placement, 5% OCV, 35 ps uncertainty | 1.176 ns, WNS no worse than -0.059 ns | WNS -0.206 ns, TNS -305.5 ns after timing repair, on the RTL with the registered deciding context (before the last select rewrite); not met | `runs/005-drop.rst`, `runs/place-02-pipelining.rst` |
-| hold at FF after placement | 0 | -0.009 ns at the macro inputs, before the clock tree and hold repair | `runs/005-drop.rst` |
-| cell count | about 50,000 (ceiling 100,000) | 162,905 after synthesis | synth-01 and place-02 |
+| `core_clk` at SS after placement, 5% OCV, 35 ps uncertainty | 1.176 ns, WNS no worse than -0.059 ns | WNS -0.028 ns, TNS -0.298 ns after timing repair; -0.063 ns after the clock tree and repair; -0.352 ns on the global route with no repair | `runs/place-03-summary-ports.rst`, `runs/008-new-rtl-route.rst` |
+| hold at FF | 0 | +0.001 ns after the clock tree and hold repair; -0.118 ns on the global route | `runs/008-new-rtl-route.rst` |
+| cell count | about 50,000 (ceiling 100,000) | 151,265 after synthesis, 171,268 after the clock tree | place-03, run 008 |
 | outline | 1.4 to 1, 56% starting utilization | core 250.99 x 179.28 um (1.40), 55.9% | place-02 |
-| SLVT share | at most 28% of cells | 1.0% (1,754 of 178,406 cells) after the clock tree; the final layout is not measured yet | run 006 |
+| SLVT share | at most 28% of cells | 1.0% after the clock tree, on the RTL of run 005 | `runs/006-layout-checks.rst` |
 | static IR drop | 3% per rail | 2.60% on VDD, 2.89% on VSS, estimated by `make drop` at an assumed activity of 0.2 (not the sign-off figure, not the workload's activity) | `runs/005-drop.rst` |
 | line and branch coverage, all bench runs together | at least 90% each | lines 100% (744 of 744), branches 99.7% (300 of 301). The one arm not reached is the saturation of the error counters at 0xFFFF, which needs 65,536 counted events, more than the 40 s of bench time allow. Two arms that no input reaches are excluded, with their reasons, in the sign-off configuration. | `signoff run signoff/villena_tmu.toml --only coverage -j 4` at commit efe91bc |
 | bench run time, twelve runs together | under 40 s | 32.2 s, and 38.3 s in an earlier run of the same sources on a busier machine | `signoff run signoff/villena_tmu.toml --only bench -j 4` at commit efe91bc |
-| sign-off | SIGNOFF PASS | not signed off; the whole `signoff` run has not been made | |
+| routing | no overflow, routed clean | global route overflow 13,567 after five iterations; not detail-routed | `runs/008-new-rtl-route.rst` |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL on the RTL of run 005 with the global route standing in for detailed routing: 13 checks passed, 15 failed | `runs/007-first-pass.rst` |
 
 The cell count is more than three times the estimate. The per-slot arrival
 stamps that exact wildcard ordering needs, and the 64-way reads of the
@@ -72,7 +73,12 @@ and FF. They use at most four threads (`CHECK_THREADS`).
 
 ## Status
 
-The RTL is complete at full size and passes all twelve bench runs, the
-mutant check and the coverage check. The design is placed on its floorplan
-but misses the placed timing target, the clock tree, routing and the whole
-sign-off run have not been made, and the RTL is not frozen. Open items stand in `signoff/pending`.
+The RTL passes all twelve bench runs, the mutant check and the coverage
+check, and meets the placed timing target (run 008). The flow builds the
+clock tree, repairs setup and hold, and routes globally; `make signoff` runs
+the flow to GDS, the whole sign-off run and the project's own checks (final
+four-state check, scan shift through every chain with its broken-chain test,
+final layout check and clock report). The design is not routed: global
+routing of the current RTL still overflows, and the power grid's via stacks
+overlap the other supply's M8 straps (run 007). The RTL is not frozen, and
+the outline is not fixed. Open items stand in `signoff/pending`.
