@@ -9,7 +9,7 @@ oldest entries. The block is one flat ASAP7 layout, `villena_tmu`, for 850 MHz
 at SS (0.63 V, 100 C), with eight `fakeram7_128x64` macros in four bank tiles
 on its east side. The NIC carries four copies.
 
-![placed layout](runs/003-place.png)
+![layout after the clock tree](runs/008-clock-tree.png)
 
 ## Targets and results
 
