@@ -23,6 +23,9 @@ read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency > $out/reports/${stage}_latency.txt
 
+# The reordered chains and the tree leave new long wires: run 009 had 631 slew misses here against 8 placed.
+repair_design
+
 unset_dont_use $fast_cells
 repair_timing -setup -setup_margin $setup_margin {*}$repair_timing_limits
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
