@@ -33,7 +33,7 @@ FLOW_SETUP := flow/$(FLOW_BLOCK)/setup.tcl
 OPENROAD_COMMON := flow/lib/views.tcl flow/lib/rc.tcl flow/lib/checks.tcl flow/lib/scan.tcl $(FLOW_SETUP) \
   $(wildcard flow/constraints/*.sdc)
 
-.PHONY: platform synth floorplan place cts route final gds drop early check-floorplan test-withdrawn ci-flow
+.PHONY: platform synth floorplan place cts route final gds handoff drop early check-floorplan test-withdrawn ci-flow
 
 platform: $(PLATFORM_DIR)/.done
 
@@ -127,6 +127,19 @@ $(STAGE_DIR)/6_final.gds: $(STAGE_DIR)/6_final.odb $(STAGE_DIR)/klayout.lyt
 	  -rd out_file=$@ -rd tech_file=$(STAGE_DIR)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py,$(STAGE_DIR)/6_final_gds.log)
 	@if grep -q "ERROR" $(STAGE_DIR)/6_final_gds.log; then tail -n 20 $(STAGE_DIR)/6_final_gds.log; rm -f $@; exit 1; fi
+
+# Hand-off views for chip integration: abstract LEF, netlist, SDC by mode and pin order, then a timing model for
+# each corner, each in a session of its own. The GDS and SPEF are linked in beside them.
+HANDOFF_VIEWS := abstract ss tt ff
+handoff: $(addprefix $(STAGE_DIR)/handoff/.,$(HANDOFF_VIEWS))
+	ln -f $(STAGE_DIR)/6_final.gds $(STAGE_DIR)/handoff/$(FLOW_BLOCK).gds
+	ln -f $(STAGE_DIR)/6_final.spef $(STAGE_DIR)/handoff/$(FLOW_BLOCK).spef
+	@ls $(STAGE_DIR)/handoff
+
+$(STAGE_DIR)/handoff/.%: $(STAGE_DIR)/6_final.odb $(call stamps,$(OPENROAD_COMMON) flow/lib/handoff.tcl)
+	@mkdir -p $(@D)
+	$(call run_stage,$(FLOW_ENV) HANDOFF_VIEW=$* $(OPENROAD) flow/lib/handoff.tcl,$(STAGE_DIR)/handoff_$*.log)
+	@touch $@
 
 $(STAGE_DIR)/%.png: $(STAGE_DIR)/%.odb $(call stamps,flow/lib/image.tcl)
 	$(call run_stage,$(FLOW_ENV) IMAGE_DB=$*.odb IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \

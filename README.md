@@ -65,6 +65,20 @@ share, the macros, the pin sides, the wiring layers and the chains, and
 `make clock-report` writes insertion delay and skew for each clock at SS, TT
 and FF. They use at most four threads (`CHECK_THREADS`).
 
+## Hand-off views
+
+`make handoff` writes the views for chip integration from the final
+database into `build/villena_tmu/handoff/`: the abstract LEF, the final
+netlist, the SDC of each mode (`func`, `shift`), the pin order by edge
+(`villena_tmu_pins.csv`, with layer and position), a Liberty timing model
+for each of SS, TT and FF, and links to the GDS and the SPEF. Each timing
+model is written in an OpenROAD session of its own, with only that corner
+loaded, and without the interface budgets' driving cell, which the parent
+replaces by its own drivers. The macros' timing view is typical only, so
+every figure that rests on it is an estimate. The static IR report is the
+sign-off run's (`build/signoff/whole/ir`). The views carry the layout as it
+stands, which is not signed off.
+
 ## Documents
 
 - `doc/plan.rst`: the block plan, with pipelines, ordering rules, clocking and the floorplan.
