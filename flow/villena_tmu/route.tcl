@@ -10,8 +10,10 @@ set route_congestion_iterations 15
 # slack from -1.531 to -0.566 ns and hold at FF from -0.448 to -0.162 ns, in 19 minutes against 29.
 set route_adjustments {M2-M7 0.17}
 
-# Repair steps on the global route's parasitics (design, setup, hold), none for now. In run 009 repair_design on
-# the global route printed no progress in 20 minutes of its first pass over 168,036 nets, and was stopped.
+# Repair steps on the global route's parasitics (design, setup, hold), none for now. Each buffer that the repair
+# inserts sends the router back to reroute its nets by maze search over the whole grid, before the next net's
+# parasitics are read. In run 010 repair_design had repaired no net after 12 minutes of its first pass over 168,364
+# nets, and was stopped; the slews and hold are left to an ECO on the routed parasitics.
 set route_repair {}
 # a quarter of the failing endpoints, so that the repair ends in minutes at this size
 set route_repair_limits {-repair_tns 25 -max_passes 10 -skip_last_gasp}
