@@ -1453,13 +1453,45 @@ module tmu_tb;
     drain('{18});
   endtask
 
+  task automatic case_stamp_switch();
+    int unsigned w1;
+    int unsigned w2;
+    // heads at slot 11 of segment 56 and slot 13 of segment 33
+    for (int i = 0; i < 12; i++) post_header(21, 20'd24, 32'h00D0_0000 + i);
+    for (int i = 0; i < 14; i++) post_header(21, 20'd1, 32'h00D1_0000 + i);
+    wait_headers();
+    run_cycles(24);
+    for (int i = 0; i < 11; i++) void'(post_lookup(21, 20'd24, 32'h00D0_0000 + i, 0, 0));
+    for (int i = 0; i < 13; i++) void'(post_lookup(21, 20'd1, 32'h00D1_0000 + i, 0, 0));
+    settle(24);
+
+    // segment 40 filled to slot 10, then a header for 56; to slot 12, then a header for 33
+    // for a cycle after each of these is taken, the slot choice still comes from segment 40 and names the head of
+    // the new segment; only a reservation may write a stamp
+    for (int i = 0; i < 11; i++) post_header(21, 20'd8, 32'h00D2_0000 + i);
+    post_header(21, 20'd24, 32'h00D0_000C);
+    for (int i = 11; i < 13; i++) post_header(21, 20'd8, 32'h00D2_0000 + i);
+    post_header(21, 20'd1, 32'h00D1_000E);
+    wait_headers();
+    run_cycles(24);
+
+    // oldest heads first: 56, then 33 ahead of 40
+    w1 = post_lookup(21, 0, 0, 1, 1);
+    settle(24);
+    w2 = post_lookup(21, 0, 0, 1, 1);
+    settle(24);
+    expect_result("head stamp kept over a change of segment, slot 11", w1, 1, 56, 11, 20'd24);
+    expect_result("head stamp kept over a change of segment, slot 13", w2, 1, 33, 13, 20'd1);
+    drain('{21});
+  endtask
+
   task automatic test_directed();
     int comms[$];
     bit [15:0] rows[$];
-    comms = '{0, 10, 11, 12, 13, 15, 16, 17, 18, 19, 20};
+    comms = '{0, 10, 11, 12, 13, 15, 16, 17, 18, 19, 20, 21};
     rows = '{bin_row(1, 36, 0, 0), bin_row(1, 30, 0, 0), bin_row(1, 31, 0, 0), bin_row(1, 33, 0, 0),
              bin_row(1, 34, 1, 0), bin_row(1, 38, 1, 3), bin_row(1, 62, 2, 0), bin_row(1, 40, 4, 0),
-             bin_row(1, 57, 0, 0), bin_row(1, 58, 0, 0), bin_row(1, 60, 7, 0)};
+             bin_row(1, 57, 0, 0), bin_row(1, 58, 0, 0), bin_row(1, 60, 7, 0), bin_row(1, 32, 5, 0)};
     configure(comms, rows);
     run_cycles(10);
     case_bins();
@@ -1473,6 +1505,7 @@ module tmu_tb;
     case_mid_row();
     case_later_rows();
     case_scan_appends();
+    case_stamp_switch();
     check_counters();
   endtask
 
@@ -1641,8 +1674,8 @@ module tmu_tb;
     bit [15:0] rows[$];
     int unsigned l;
     int unsigned l2;
-    comms = '{6, 7};
-    rows = '{bin_row(1, 44, 0, 0), bin_row(1, 46, 1, 0)};
+    comms = '{6, 7, 9};
+    rows = '{bin_row(1, 44, 0, 0), bin_row(1, 46, 1, 0), bin_row(1, 1, 6, 0)};
     configure(comms, rows);
     run_cycles(10);
 
@@ -1748,6 +1781,29 @@ module tmu_tb;
     check_counters();
     drain(comms);
     check_counters();
+    stale_slots();
+  endtask
+
+  // a corrected entry taken out of slot 0 of the second segment of each group of eight, then a miss there
+  task automatic stale_slots();
+    int unsigned h[16];
+    for (int g = 0; g < 8; g++) begin
+      reg_write(8'h20, 16'h0040 | 16'(g * 9));
+      post_header(9, 20'(8 * g), 32'h0000_0F10 + g);
+      wait_headers();
+    end
+    run_cycles(24);
+    for (int g = 0; g < 8; g++) h[g] = post_lookup(9, 20'(8 * g), 32'h0000_0F10 + g, 0, 0);
+    settle(24);
+
+    // each miss reads row 0, where the old corrected word stays, and must neither take nor count it
+    for (int g = 0; g < 8; g++) h[8 + g] = post_lookup(9, 20'(8 * g), 32'h0000_0F10 + g, 0, 0);
+    settle(24);
+    for (int g = 0; g < 8; g++) begin
+      expect_result("corrected entry in slot 0", h[g], 1, 8 * g + 1, 0, 8 * g);
+      expect_result("slot 0 after its entry went", h[8 + g], 0);
+    end
+    reg_check(8'h21);
   endtask
 
   // test: the register ring
