@@ -33,7 +33,7 @@ FLOW_SETUP := flow/$(FLOW_BLOCK)/setup.tcl
 OPENROAD_COMMON := flow/lib/views.tcl flow/lib/rc.tcl flow/lib/checks.tcl flow/lib/scan.tcl $(FLOW_SETUP) \
   $(wildcard flow/constraints/*.sdc)
 
-.PHONY: platform synth floorplan place cts route final gds handoff drop early check-floorplan test-withdrawn ci-flow
+.PHONY: platform synth floorplan place cts route eco final gds handoff drop early check-floorplan test-withdrawn ci-flow
 
 platform: $(PLATFORM_DIR)/.done
 
@@ -102,6 +102,14 @@ $(STAGE_DIR)/5_2_route.odb: $(STAGE_DIR)/5_1_grt.odb \
     $(call stamps,$(OPENROAD_COMMON) flow/lib/detail_route.tcl flow/villena_tmu/detail.tcl)
 	$(call run_stage,$(FLOW_ENV) $(OPENROAD) flow/lib/detail_route.tcl,$(STAGE_DIR)/5_2_route.log)
 	@grep -E "Number of violations|DRT-0199" $(STAGE_DIR)/5_2_route.log | tail -n 1
+
+# repair on the routed parasitics and an incremental route of the touched nets; not yet part of the chain
+eco: $(STAGE_DIR)/5_3_eco.odb
+
+$(STAGE_DIR)/5_3_eco.odb: $(STAGE_DIR)/5_2_route.odb \
+    $(call stamps,$(OPENROAD_COMMON) flow/lib/eco.tcl flow/villena_tmu/eco.tcl flow/lib/report.tcl)
+	$(call run_stage,$(FLOW_ENV) $(OPENROAD) flow/lib/eco.tcl,$(STAGE_DIR)/5_3_eco.log)
+	@grep -E "FLW-0100|DRT-0199" $(STAGE_DIR)/5_3_eco.log | tail -n 2
 
 final: $(STAGE_DIR)/6_final.odb $(STAGE_DIR)/6_final.gds
 

@@ -1,0 +1,89 @@
+source $::env(BLOCK_DIR)/setup.tcl
+source $::env(BLOCK_DIR)/eco.tcl
+source $::env(FLOW_DIR)/lib/views.tcl
+source $::env(FLOW_DIR)/lib/checks.tcl
+set out $::env(STAGE_DIR)
+set stage 5_3_eco
+set_thread_count $::env(THREADS)
+
+read_db $out/5_2_route.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+source $::env(FLOW_DIR)/lib/rc.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $place_dont_use
+unset_dont_use $fast_cells
+
+# routed parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out/${stage}_routed.spef
+foreach corner [dict keys $view_corners] {
+  read_spef -corner $corner $out/${stage}_routed.spef
+}
+set parasitics extracted
+set report_stage $stage
+set stage ${report_stage}_before
+source $::env(FLOW_DIR)/lib/report.tcl
+set stage $report_stage
+
+# cells before the repair
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin {*}$eco_setup_limits {*}$eco_moves
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$eco_moves
+
+# Unchanged cells are locked while the new and resized ones are legalized, and released after.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left $place_padding -right $place_padding
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# every net on a new, resized or moved cell is routed again
+set changed_cells 0
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $changed_nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 100 "$changed_cells cells added, resized or moved; [dict size $changed_nets] nets to route again"
+
+global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/${stage}_congestion.rpt
+detailed_route -output_drc $out/reports/${stage}_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
+check_antennas -report_file $out/reports/${stage}_antennas.txt
+check_placement -verbose
+global_connect
+require_supplies
+
+write_db $out/$stage.odb

@@ -1,0 +1,7 @@
+# Timing and slew repair on the routed layout's extracted parasitics, then an incremental route of the nets that
+# the repair touched. Apart from setup.tcl, so that a change here repeats the repair alone.
+set eco_setup_limits {-repair_tns 100 -max_passes 20 -skip_last_gasp}
+# Only cells that are added or resized may touch a net, so that every changed net is found and rerouted: removing
+# buffers, cloning gates and swapping pins would change nets whose cells stay as they are.
+set eco_moves {-skip_buffer_removal -skip_gate_cloning -skip_pin_swap}
+set eco_route_iterations 8
