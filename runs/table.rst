@@ -196,3 +196,39 @@ SS for setup and at FF for hold, areas in um2.
      - 5,808
      -
      - 29,199 (65.9%)
+   * - 010
+     - RTL of place-03, placement of run 009, slew repair after the tree
+     - clock tree and repair
+     - -0.094
+     - -11.887
+     - 0.007
+     -
+     -
+     - 28,120 (63.4%)
+   * - 010
+     - same, layer adjustment 0.17
+     - global route, 15 overflow iterations, no repair
+     - -0.353
+     - -76.106
+     - -0.098
+     - 0
+     -
+     - 28,133 (63.5%)
+   * - 010
+     - same
+     - detailed route, nine iterations
+     -
+     -
+     -
+     -
+     - 3,462 markers
+     -
+   * - 010
+     - same
+     - finish (flow's extraction)
+     - -0.650
+     - -162.811
+     - -0.117
+     -
+     -
+     - 63.2% final

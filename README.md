@@ -9,7 +9,7 @@ oldest entries. The block is one flat ASAP7 layout, `villena_tmu`, for 850 MHz
 at SS (0.63 V, 100 C), with eight `fakeram7_128x64` macros in four bank tiles
 on its east side. The NIC carries four copies.
 
-![routed layout of run 009](runs/009-route.png)
+![routed layout of run 010](runs/010-route.png)
 
 ## Targets and results
 
@@ -18,16 +18,16 @@ on its east side. The NIC carries four copies.
 | specific-source latency, match in the first row read | at most 6 cycles | 6 cycles | bench `latency` |
 | wildcard-source latency, match in the first row read | at most 10 cycles | 10 cycles | bench `latency` |
 | sustained throughput, 64 segments | 5.0 cycles a pair | 5.00 cycles a pair | bench `workload` |
-| `core_clk` at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, no negative slack | routed, sign-off's extraction: WNS -1.829 ns, 2,989 of 56,908 endpoints, 431.8 ns in all | `runs/009-grid-and-route.rst` |
-| hold at FF | no negative slack | routed, sign-off's extraction: -0.380 ns, 1,391 endpoints (-0.402 ns at SS) | `runs/009-grid-and-route.rst` |
+| `core_clk` at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, no negative slack | routed, sign-off's extraction: WNS -0.650 ns, 1,526 of 56,908 endpoints, 161 ns in all | `runs/010-clean-global-route.rst` |
+| hold at FF | no negative slack | routed, sign-off's extraction: -0.117 ns, 807 endpoints (-0.089 ns at SS) | `runs/010-clean-global-route.rst` |
 | cell count | about 50,000 (ceiling 100,000) | 151,257 after synthesis and 167,266 placed (sign-off figures) | run 009 |
-| outline, fixed at RTL freeze | 1.4 to 1, 56% starting utilization | die 257.742 x 186.570 um (48,087 um2), core 249.102 x 177.930 um (1.40, 44,323 um2), 55.9% at the floorplan and 63.0% final | run 009, `make check-final` |
-| SLVT share | at most 28% of cells | 0.5% (758 of 167,274) | run 009, `make check-final` |
+| outline, fixed at RTL freeze | 1.4 to 1, 56% starting utilization | die 257.742 x 186.570 um (48,087 um2), core 249.102 x 177.930 um (1.40, 44,323 um2), 55.9% at the floorplan and 63.2% final | run 010, `make check-final` |
+| SLVT share | at most 28% of cells | 0.4% (720 of 167,602) | run 010, `make check-final` |
 | static IR drop | 3% per rail | 0.99% on VDD and 1.20% on VSS at TT, on the workload's power with 1.5 mW a macro, fed at the 23 M9 pin shapes of each supply | run 009, sign-off `ir` |
 | line and branch coverage, all bench runs together | at least 90% each | lines 100% (744 of 744), branches 99.7% (300 of 301). The one arm not reached is the saturation of the error counters at 0xFFFF, which needs 65,536 counted events, more than the 40 s of bench time allow. Two arms that no input reaches are excluded, with their reasons, in the sign-off configuration. | `signoff run signoff/villena_tmu.toml --only coverage -j 4` at commit efe91bc |
 | bench run time, twelve runs together | under 40 s | 32.2 s, and 38.3 s in an earlier run of the same sources on a busier machine | `signoff run signoff/villena_tmu.toml --only bench -j 4` at commit efe91bc |
-| routing | no overflow, routed clean | global route overflow 240 after 15 iterations; detailed route left 2,112 markers after six iterations; no antenna violation | `runs/009-grid-and-route.rst` |
-| clock tree at SS | | `core_clk` insertion 464 to 961 ps, skew 497 ps; `ring_clk` 151 to 173 ps, skew 22 ps (`make clock-report`) | run 009 |
+| routing | no overflow, routed clean | global route without overflow after 15 iterations; detailed route left 3,462 markers after nine iterations, in the summary array | `runs/010-clean-global-route.rst` |
+| clock tree at SS | | `core_clk` insertion 459 to 665 ps, skew 206 ps; `ring_clk` 151 to 176 ps, skew 26 ps (`make clock-report`) | run 010 |
 | power on the workload | | 51.6 mW at TT, 31.4 mW of it in the macros and 8.6 mW in the clock network | run 009, sign-off `power` |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL, 13 checks passed; nine failed only on stale pending rows, since removed; routing, drc, lvs, slack, clocks and electrical are open | run 009 |
 
@@ -96,20 +96,36 @@ failing test. The outline is fixed with it (die 257.742 x 186.570 um, core
 and the coverage check.
 
 Run 009 took the frozen RTL through `make signoff` to a routed GDS and the
-whole sign-off run, in both modes at SS, TT and FF. The block is not signed
-off. The layout is routed with 2,112 detailed-route markers left where the
-summary array overflowed the global route, and the timing is far from met,
-because no repair was run on the routed parasitics and the leaf clock nets
-were detoured. The project's own checks (final four-state check, scan shift
-through all 16 chains with its broken-chain test, final layout check and
-clock report) passed. Open items stand in `signoff/pending`. Since run 009
-the global route keeps 17% of the tracks back for 25%, which on the same
-tree cut the overflow from 240 to 87 and the setup miss from -1.531 to
--0.566 ns; the flow has not been run to the end with it.
+whole sign-off run, in both modes at SS, TT and FF. Run 010 built the clock
+tree and everything after it again from run 009's placement, with a slew
+repair after the tree and a global route that keeps 17% of the tracks back,
+and ran `make signoff` on the result. The block is not signed off. The
+global route now ends without overflow, and the `core_clk` skew fell from
+497 to 206 ps at SS, but detailed routing left 3,462 markers in the summary
+array, where the rows are too dense for pin access, and no repair has been
+run on the routed parasitics. The project's own checks (final four-state
+check, scan shift through all 16 chains with its broken-chain test, final
+layout check and clock report) passed. Open items stand in
+`signoff/pending`.
+
+A repair stage on the routed parasitics (`make eco`) is written and has
+been run up to its incremental global route, but not yet through its
+detailed route, so it is not part of the chain to the final layout
+(`runs/010-clean-global-route.rst`).
+
+Two mutants of the control draw survive the bench. By the reasoning below,
+which is not a proof, neither changes any port in any cycle. With the bank 0
+read-valid register stuck at 1, lane 0 loads the same macro output at the
+same edge, and the lookup reads the lanes only in the cycle after a row
+read. With every snapshot loaded into lookup context 0, no undecided lookup
+is ever held in context 0 when another context's snapshot arrives, because a
+later lookup issues only after the earlier one's last row read is granted.
+Both stand as weaknesses of the bench.
 
 The block is one level, with no hardened block inside it, so flat timing
 across levels does not apply.
 
 Detailed routing of this design needs about 48 GB of memory and, on a
-47 GB machine, swap beside it (run 009). It takes about 2 hours 40 minutes
-on 14 threads, and the whole flow with the sign-off run about 5 hours.
+47 GB machine, swap beside it. Nine iterations took 3 hours 8 minutes on
+13 threads (run 010), and the whole flow with the sign-off run takes about
+6 hours.
