@@ -273,7 +273,8 @@ routed layout and routes the touched nets again is in ``flow/lib/eco.tcl``
 (``make eco``, settings in ``flow/villena_tmu/eco.tcl``). It is not yet part
 of the chain to ``6_final``. Its first half, up to the incremental global
 route, was run on this run's ``5_2_route.odb`` in a scratch folder on three
-threads, beside the sign-off run, in about 35 minutes::
+threads, beside the sign-off run. Extraction and the three repairs took
+19 minutes::
 
    [INFO RSZ-0034] Found 1981 slew violations.
    [INFO RSZ-0038] Inserted 1828 buffers in 1981 nets.
@@ -287,6 +288,8 @@ The repair read setup at -0.378 ns after the slew repair and -0.092 ns after
 the setup repair, with 42 endpoints left, the worst of them on the reset's
 bounded path into the ring-side synchronizer, and hold at FF from -0.146 ns
 to +0.010 ns. These figures use placement estimates for the nets that the
-repair changed, so they are not routed results. Its detailed route, and a
-finish and sign-off run after it, were not run: the detailed route needs the
-machine's memory, which the sign-off run was using.
+repair changed, so they are not routed results. The incremental global
+route of the 13,784 nets had not ended after 80 minutes, spent in the
+router's maze search (``GlobalRouter::endIncremental``, then
+``updateDirtyRoutes``), and the session ended with it still running. Its
+detailed route, and a finish and sign-off run after it, were not run.
