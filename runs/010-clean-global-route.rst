@@ -293,3 +293,63 @@ route of the 13,784 nets had not ended after 80 minutes, spent in the
 router's maze search (``GlobalRouter::endIncremental``, then
 ``updateDirtyRoutes``), and the session ended with it still running. Its
 detailed route, and a finish and sign-off run after it, were not run.
+
+The whole sign-off run
+----------------------
+
+``signoff run signoff/villena_tmu.toml -j 12 --record`` ran on the final
+layout beside the own checks, in ``func`` and ``shift`` at SS, TT and FF,
+in 1 hour 47 minutes, and ended::
+
+   SIGNOFF OPEN villena_tmu (not signed off): 22 passed; open: routing, drc, lvs, slack, clocks,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every failing item is covered by its row in ``signoff/pending``, which were
+rewritten from this run's figures. Port register skew now passes (52 ps),
+and so does pulse width. Power on the workload is 51.5 mW at TT (31.4 mW in
+the macros, 8.6 mW in the clock network) and the static drop is 1.20%
+(8.4 mV) against 3%; both rest on the macros' stated power, so they are
+estimates. The figures are in ``runs/signoff.csv`` (``--record``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 009
+     - run 010
+   * - routing
+     - 2,067 markers, 794 shorts
+     - 3,374 markers in 30 rules (Short on M3 899 and M2 454, end-of-line
+       keep-out on M2 594), 1,271 shorts, no open
+   * - drc (99 of 494 windows)
+     - 12 markers
+     - 44 markers (M4.S.2 28, V4.S.1-2-3 5, M5.S.2 4 and four more rules)
+   * - lvs
+     - 152 shorts, one joining VDD and VSS
+     - 258 shorts, one joining VDD and VSS
+   * - electrical at SS
+     - 15,956 slew, 204 capacitance
+     - 13,845 slew (worst 1.459 ns), 41 capacitance (worst 68.4 fF)
+   * - setup at SS
+     - -1.829 ns, 2,989 endpoints
+     - -0.650 ns, 1,526 endpoints, 161 ns in all
+   * - setup at TT and FF
+     - FF -1.306 ns
+     - TT -0.332 ns, FF -0.159 ns
+   * - hold at FF, SS
+     - -0.380 ns (1,391), -0.402 ns
+     - -0.117 ns (807), -0.089 ns (61)
+   * - recovery at SS
+     - -0.151 ns
+     - -0.088 ns, reset input to the ring-side core reset synchronizer
+   * - clock slew at TT (limit 60 ps)
+     - 1,200 ps, 1,080 pins
+     - 415 ps, 1,011 pins
+   * - port register skew
+     - 66.9 ps against 58.8
+     - passes
+
+The timing and clock figures improved as the global route's detours went,
+and the layout's faults grew with the detailed route's markers. The next
+pass needs fewer cells per row in the summary array and the repair on the
+routed parasitics, with its incremental route made to finish.

@@ -20,16 +20,16 @@ on its east side. The NIC carries four copies.
 | sustained throughput, 64 segments | 5.0 cycles a pair | 5.00 cycles a pair | bench `workload` |
 | `core_clk` at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, no negative slack | routed, sign-off's extraction: WNS -0.650 ns, 1,526 of 56,908 endpoints, 161 ns in all | `runs/010-clean-global-route.rst` |
 | hold at FF | no negative slack | routed, sign-off's extraction: -0.117 ns, 807 endpoints (-0.089 ns at SS) | `runs/010-clean-global-route.rst` |
-| cell count | about 50,000 (ceiling 100,000) | 151,257 after synthesis and 167,266 placed (sign-off figures) | run 009 |
+| cell count | about 50,000 (ceiling 100,000) | 151,257 after synthesis and 167,594 placed (sign-off figures) | run 010 |
 | outline, fixed at RTL freeze | 1.4 to 1, 56% starting utilization | die 257.742 x 186.570 um (48,087 um2), core 249.102 x 177.930 um (1.40, 44,323 um2), 55.9% at the floorplan and 63.2% final | run 010, `make check-final` |
 | SLVT share | at most 28% of cells | 0.4% (720 of 167,602) | run 010, `make check-final` |
-| static IR drop | 3% per rail | 0.99% on VDD and 1.20% on VSS at TT, on the workload's power with 1.5 mW a macro, fed at the 23 M9 pin shapes of each supply | run 009, sign-off `ir` |
+| static IR drop | 3% per rail | 1.20% (8.4 mV), sign-off's drop figure at TT, on the workload's power with 1.5 mW a macro, fed at the 23 M9 pin shapes of each supply | run 010, sign-off `ir` |
 | line and branch coverage, all bench runs together | at least 90% each | lines 100% (744 of 744), branches 99.7% (300 of 301). The one arm not reached is the saturation of the error counters at 0xFFFF, which needs 65,536 counted events, more than the 40 s of bench time allow. Two arms that no input reaches are excluded, with their reasons, in the sign-off configuration. | `signoff run signoff/villena_tmu.toml --only coverage -j 4` at commit efe91bc |
 | bench run time, twelve runs together | under 40 s | 32.2 s, and 38.3 s in an earlier run of the same sources on a busier machine | `signoff run signoff/villena_tmu.toml --only bench -j 4` at commit efe91bc |
 | routing | no overflow, routed clean | global route without overflow after 15 iterations; detailed route left 3,462 markers after nine iterations, in the summary array | `runs/010-clean-global-route.rst` |
 | clock tree at SS | | `core_clk` insertion 459 to 665 ps, skew 206 ps; `ring_clk` 151 to 176 ps, skew 26 ps (`make clock-report`) | run 010 |
-| power on the workload | | 51.6 mW at TT, 31.4 mW of it in the macros and 8.6 mW in the clock network | run 009, sign-off `power` |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 13 checks passed; nine failed only on stale pending rows, since removed; routing, drc, lvs, slack, clocks and electrical are open | run 009 |
+| power on the workload | | 51.5 mW at TT, 31.4 mW of it in the macros and 8.6 mW in the clock network | run 010, sign-off `power` |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 22 checks passed; routing, drc, lvs, slack, clocks and electrical are open, with their rows in `signoff/pending` | run 010 |
 
 The cell count is more than three times the estimate. The per-slot arrival
 stamps that exact wildcard ordering needs, and the 64-way reads of the
