@@ -323,7 +323,7 @@ estimates. The figures are in ``runs/signoff.csv`` (``--record``).
        keep-out on M2 594), 1,271 shorts, no open
    * - drc (99 of 494 windows)
      - 12 markers
-     - 44 markers (M4.S.2 28, V4.S.1-2-3 5, M5.S.2 4 and four more rules)
+     - 43 markers (M4.S.2 28, V4.S.1-2-3 5, M5.S.2 4 and four more rules)
    * - lvs
      - 152 shorts, one joining VDD and VSS
      - 258 shorts, one joining VDD and VSS
