@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 cells; this is a ceiling at twice that
-cells = 100000
+# planned size is about 150,000 cells at 64 segments, with a stamp per slot; this is a ceiling at twice that
+cells = 300000
 
 [limits]
 ir_drop_pct = 3.0
@@ -99,3 +99,9 @@ max = 6
 [[goal]]
 figure = "bench_wildcard_latency_cycles"
 max = 10
+
+# outline fixed at RTL freeze: 257.742 x 186.570 um, 56% starting utilization, 1.4:1
+[[goal]]
+figure = "die_area_um2"
+min = 48080
+max = 48090

@@ -20,7 +20,7 @@ on its east side. The NIC carries four copies.
 | sustained throughput, 64 segments | 5.0 cycles a pair | 5.00 cycles a pair | bench `workload` |
 | `core_clk` at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, no negative slack | routed, sign-off's extraction: WNS -0.650 ns, 1,526 of 56,908 endpoints, 161 ns in all | `runs/010-clean-global-route.rst` |
 | hold at FF | no negative slack | routed, sign-off's extraction: -0.117 ns, 807 endpoints (-0.089 ns at SS) | `runs/010-clean-global-route.rst` |
-| cell count | about 50,000 (ceiling 100,000) | 151,257 after synthesis and 167,594 placed (sign-off figures) | run 010 |
+| cell count | about 150,000 at 64 segments (ceiling 300,000) | 151,257 after synthesis and 167,594 placed (sign-off figures) | run 010 |
 | outline, fixed at RTL freeze | 1.4 to 1, 56% starting utilization | die 257.742 x 186.570 um (48,087 um2), core 249.102 x 177.930 um (1.40, 44,323 um2), 55.9% at the floorplan and 63.2% final | run 010, `make check-final` |
 | SLVT share | at most 28% of cells | 0.4% (720 of 167,602) | run 010, `make check-final` |
 | static IR drop | 3% per rail | 1.20% (8.4 mV), sign-off's drop figure at TT, on the workload's power with 1.5 mW a macro, fed at the 23 M9 pin shapes of each supply | run 010, sign-off `ir` |
@@ -31,10 +31,13 @@ on its east side. The NIC carries four copies.
 | power on the workload | | 51.5 mW at TT, 31.4 mW of it in the macros and 8.6 mW in the clock network | run 010, sign-off `power` |
 | sign-off | SIGNOFF PASS | SIGNOFF OPEN, 22 checks passed; routing, drc, lvs, slack, clocks and electrical are open, with their rows in `signoff/pending` | run 010 |
 
-The cell count is more than three times the estimate. The per-slot arrival
-stamps that exact wildcard ordering needs, and the 64-way reads of the
-segment state, cost about 40,000 cells each in a library with no multiplexer
-cell (`runs/synth-01-cell-count.rst`).
+The planned size is about 150,000 cells at 64 segments, three times the
+first estimate of 50,000. The per-slot arrival stamps that exact wildcard
+ordering needs, and the 64-way reads of the segment state, cost about 40,000
+cells each in a library with no multiplexer cell. The first synthesis counted
+about 170,000 cells (`runs/synth-01-cell-count.rst`), and the segment read
+ports were then reworked with one-hot selects, down to the frozen netlist's 151,000
+(`runs/place-03-summary-ports.rst`).
 
 ## Using the repository
 
