@@ -14,8 +14,16 @@ set_dont_use $place_dont_use
 
 source $::env(BLOCK_DIR)/clock.tcl
 scan_reorder $scan_chains
-set_placement_padding -global -left $place_padding -right $place_padding
-detailed_placement
+# The rows are full to the placer's density, so the cells added from here on are legalized without padding.
+proc unpad_new_cells {} {
+  set_placement_padding -global -left $::place_padding -right $::place_padding
+  set added [get_cells -quiet {clkbuf_* *_leafbuf* hold* load_slew* rebuffer* split* wire* gate_clone*}]
+  if {[llength $added]} {
+    set_placement_padding -instances $added -left 0 -right 0
+  }
+}
+unpad_new_cells
+detailed_placement -max_displacement $legalize_displacement
 
 # constraints again, now with the tree's latencies
 set ::clock_tree_built 1
@@ -29,7 +37,10 @@ repair_design
 unset_dont_use $fast_cells
 repair_timing -setup -setup_margin $setup_margin {*}$repair_timing_limits
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-detailed_placement
+# After the hold repair the bottom-left corner's rows cannot take the new cells even unpadded (run 011), so the
+# last legalization lets every cell close up to its neighbours.
+set_placement_padding -global -left 0 -right 0
+detailed_placement -max_displacement $legalize_displacement
 optimize_mirroring
 check_placement -verbose
 global_connect

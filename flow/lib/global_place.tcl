@@ -10,6 +10,9 @@ read_constraints $::env(SDC_FILE)
 source $::env(FLOW_DIR)/lib/rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $place_dont_use
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 
 set placement_args [list -density $place_density -pad_left $place_padding -pad_right $place_padding]
 if {$place_timing_driven} {

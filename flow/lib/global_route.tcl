@@ -17,17 +17,6 @@ unset_dont_use $fast_cells
 foreach {layers adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-# Under this congestion the router drops the tree's non-default rules net by net, one round of overflow
-# iterations at a time, so they are dropped here at once.
-set ndr_nets 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr ndr_nets
-  }
-}
-utl::info FLW 80 "non-default rules dropped on $ndr_nets clock nets"
-
 pin_access
 # The segment array overflows global routing at this size, so the route goes on with its overflow reported, to
 # carry the layout through detailed routing and sign-off, where the overflow comes back as shorts.
@@ -49,8 +38,8 @@ if {[llength $route_repair] > 0} {
   if {"hold" in $route_repair} {
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
   }
-  set_placement_padding -global -left $place_padding -right $place_padding
-  detailed_placement
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement -max_displacement $legalize_displacement
   global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/${stage}_congestion_after_repair.rpt
 }
 check_placement -verbose

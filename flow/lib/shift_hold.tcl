@@ -16,8 +16,8 @@ set_dont_use $place_dont_use
 estimate_parasitics -placement
 
 repair_timing -hold -hold_margin $hold_margin
-set_placement_padding -global -left $place_padding -right $place_padding
-detailed_placement
+set_placement_padding -global -left 0 -right 0
+detailed_placement -max_displacement $legalize_displacement
 check_placement -verbose
 global_connect
 require_supplies

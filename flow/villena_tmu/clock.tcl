@@ -15,7 +15,79 @@ foreach inst [$block getInsts] {
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -repair_clock_nets
+  -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -repair_clock_nets -dont_use_dummy_load
+
+# The tree builder clusters only nets of many sinks, so below each segment gate its last level drives 9 to 14
+# flops spread over up to 100 um (run 010: 415 ps at TT). Every net that drives register clock pins is split
+# here by location into groups of a few close sinks, each behind a buffer of its own. Every register then sits
+# one buffer below the tree's last level, so the split adds no skew between nets.
+proc clock_sink {iterm} {
+  set master [[[$iterm getInst] getMaster] getName]
+  return [expr {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} $master]}]
+}
+proc sink_groups {sinks max_sinks max_span} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign $sink iterm x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $max_sinks && $dx + $dy <= $max_span} {
+    return [list $sinks]
+  }
+  set axis [expr {$dx >= $dy ? 1 : 2}]
+  set sorted [lsort -real -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $max_sinks $max_span] \
+    [sink_groups [lrange $sorted $half end] $max_sinks $max_span]]
+}
+
+set split_nets 0
+set leaf_buffers 0
+foreach net [$block getNets] {
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[clock_sink $iterm]} {
+      set box [$iterm getBBox]
+      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {$driver eq "" || [llength $sinks] == 0 || ![regexp {^(BUF|CKINV|INV|ICG)} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set groups [sink_groups $sinks $clock_leaf_sinks [expr {$clock_leaf_span * $dbu}]]
+  incr split_nets
+  set index 0
+  foreach group $groups {
+    set x 0
+    set y 0
+    foreach sink $group {
+      lassign $sink iterm sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+    }
+    set leaf [odb::dbNet_create $block "[$net getName]_leaf$index"]
+    $leaf setSigType CLOCK
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_leaf_buffer] "[$net getName]_leafbuf$index"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    foreach sink $group {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $leaf
+    }
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr index
+    incr leaf_buffers
+  }
+}
+utl::info FLW 72 "$split_nets clock nets split by location into $leaf_buffers leaf buffers"
 
 # leaf nets: driven by a tree buffer and loaded by flop clock pins
 proc pin_location {iterm} {

@@ -5,11 +5,6 @@
 # edges on the RTL of place-03 (run 009).
 set route_congestion_iterations 15
 
-# Each routing layer keeps 17% of its tracks back; this takes over from route_adjustments in setup.tcl (25%), as
-# the router itself suggested. On the tree of run 009 this took the overflow from 240 to 87, the worst setup
-# slack from -1.531 to -0.566 ns and hold at FF from -0.448 to -0.162 ns, in 19 minutes against 29.
-set route_adjustments {M2-M7 0.17}
-
 # Repair steps on the global route's parasitics (design, setup, hold), none for now. Each buffer that the repair
 # inserts sends the router back to reroute its nets by maze search over the whole grid, before the next net's
 # parasitics are read. In run 010 repair_design had repaired no net after 12 minutes of its first pass over 168,364

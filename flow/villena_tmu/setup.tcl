@@ -60,6 +60,9 @@ set supply_pin_layer M9
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.74
+# Each layer keeps this share of its tracks back in the global route, and the placer's congestion estimate
+# uses the same reserves.
+set route_adjustments {M2 0.40 M3 0.35 M4 0.25 M5 0.15 M6 0.10 M7 0.10}
 # The timing-driven mode rebuffers every net at each reweighting, about 25 minutes at 170,000 cells.
 set place_timing_driven 0
 # The routability mode inflates cells where the estimated route overflows; with it the placed trial of the segment
@@ -94,10 +97,16 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
+# leaf nets below the tree builder's last level, for 60 ps at TT
+set clock_leaf_buffer BUFx8_ASAP7_75t_L
+set clock_leaf_sinks 16
+set clock_leaf_span 30.0
 set hold_margin 10
+# Legalizing the tree and its repairs may move a cell up to 100 um across and 30 um up or down (in um). At the
+# default of 27 um the full rows of the bottom-left corner and of the macro channels could not take them.
+set legalize_displacement {100 30}
 
 # routing
-set route_adjustments {M2-M7 0.25}
 set route_congestion_iterations 5
 set route_iterations 2
 
