@@ -34,7 +34,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin {*}$eco_setup_limits {*}$eco_moves
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$eco_moves
@@ -49,8 +48,8 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-set_placement_padding -global -left $place_padding -right $place_padding
-detailed_placement
+set_placement_padding -global -left 0 -right 0
+detailed_placement -max_displacement $legalize_displacement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -79,7 +78,36 @@ foreach net [dict values $changed_nets] {
 }
 utl::info FLW 100 "$changed_cells cells added, resized or moved; [dict size $changed_nets] nets to route again"
 
-global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/${stage}_congestion.rpt
+# The global router would count every routed wire as a blockage and search the whole grid again, so each
+# rerouted net gets its guides here instead: the box of its pins, widened by a margin, on the layers up to the
+# one that its length calls for.
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set margin [expr {int($eco_guide_margin * $dbu)}]
+foreach net [dict values $changed_nets] {
+  set xs {}
+  set ys {}
+  foreach pin [concat [$net getITerms] [$net getBTerms]] {
+    set pin_box [$pin getBBox]
+    lappend xs [$pin_box xMin] [$pin_box xMax]
+    lappend ys [$pin_box yMin] [$pin_box yMax]
+  }
+  set x_low [expr {[tcl::mathfunc::min {*}$xs] - $margin}]
+  set y_low [expr {[tcl::mathfunc::min {*}$ys] - $margin}]
+  set x_high [expr {[tcl::mathfunc::max {*}$xs] + $margin}]
+  set y_high [expr {[tcl::mathfunc::max {*}$ys] + $margin}]
+  set length [expr {double($x_high - $x_low + $y_high - $y_low) / $dbu}]
+  set top [expr {$length > $eco_long_net ? $signal_top_layer : $eco_short_net_top_layer}]
+  $net clearGuides
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    odb::dbGuide_create $net $layer $layer [odb::new_Rect $x_low $y_low $x_high $y_high] 0
+    if {[$layer getName] eq $top} break
+  }
+}
+
+write_db $out/${stage}_repaired.odb
+
 detailed_route -output_drc $out/reports/${stage}_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
 check_antennas -report_file $out/reports/${stage}_antennas.txt
 check_placement -verbose

@@ -5,7 +5,7 @@ set out $::env(STAGE_DIR)
 set stage 6_final
 set_thread_count $::env(THREADS)
 
-read_db $out/5_2_route.odb
+read_db $out/5_3_eco.odb
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
