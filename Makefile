@@ -43,7 +43,7 @@ ci: unit smoke fourstate function-full test-withdrawn ci-flow
 # The whole block to GDS, then the sign-off command and, beside it, the project's own checks on the final layout.
 # Every check runs, and the target fails at the end if any of them did.
 OWN_CHECKS := fourstate-final scan-shift test-scan-broken check-final clock-report
-signoff: final
+signoff: final $(STAGE_DIR)/handoff/.abstract
 	@status=0; \
 	signoff run $(CONFIG) -j $(JOBS) --record --out $(BUILD)/signoff/whole > $(BUILD)/signoff_whole.log 2>&1 & \
 	whole=$$!; \

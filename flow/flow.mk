@@ -33,7 +33,7 @@ FLOW_SETUP := flow/$(FLOW_BLOCK)/setup.tcl
 OPENROAD_COMMON := flow/lib/views.tcl flow/lib/rc.tcl flow/lib/checks.tcl flow/lib/scan.tcl $(FLOW_SETUP) \
   $(wildcard flow/constraints/*.sdc)
 
-.PHONY: platform synth floorplan place cts route eco final gds handoff drop early check-floorplan test-withdrawn ci-flow
+.PHONY: platform synth floorplan place cts route eco final gds handoff handoff-open pin-order drop early check-floorplan test-withdrawn ci-flow
 
 platform: $(PLATFORM_DIR)/.done
 
@@ -103,7 +103,7 @@ $(STAGE_DIR)/5_2_route.odb: $(STAGE_DIR)/5_1_grt.odb \
 	$(call run_stage,$(FLOW_ENV) $(OPENROAD) flow/lib/detail_route.tcl,$(STAGE_DIR)/5_2_route.log)
 	@grep -E "Number of violations|DRT-0199" $(STAGE_DIR)/5_2_route.log | tail -n 1
 
-# repair on the routed parasitics and an incremental route of the touched nets; not yet part of the chain
+# repair on the routed parasitics and a detailed route of the touched nets
 eco: $(STAGE_DIR)/5_3_eco.odb
 
 $(STAGE_DIR)/5_3_eco.odb: $(STAGE_DIR)/5_2_route.odb \
@@ -113,7 +113,7 @@ $(STAGE_DIR)/5_3_eco.odb: $(STAGE_DIR)/5_2_route.odb \
 
 final: $(STAGE_DIR)/6_final.odb $(STAGE_DIR)/6_final.gds
 
-$(STAGE_DIR)/6_final.odb: $(STAGE_DIR)/5_2_route.odb $(call stamps,$(OPENROAD_COMMON) flow/lib/finish.tcl flow/lib/report.tcl)
+$(STAGE_DIR)/6_final.odb: $(STAGE_DIR)/5_3_eco.odb $(call stamps,$(OPENROAD_COMMON) flow/lib/finish.tcl flow/lib/report.tcl)
 	$(call run_stage,$(FLOW_ENV) $(OPENROAD) flow/lib/finish.tcl,$(STAGE_DIR)/6_final.log)
 	@cat $(STAGE_DIR)/reports/6_final_metrics.txt
 
@@ -137,17 +137,38 @@ $(STAGE_DIR)/6_final.gds: $(STAGE_DIR)/6_final.odb $(STAGE_DIR)/klayout.lyt
 	@if grep -q "ERROR" $(STAGE_DIR)/6_final_gds.log; then tail -n 20 $(STAGE_DIR)/6_final_gds.log; rm -f $@; exit 1; fi
 
 # Hand-off views for chip integration: abstract LEF, netlist, SDC by mode and pin order, then a timing model for
-# each corner, each in a session of its own. The GDS and SPEF are linked in beside them.
+# each corner, each in a session of its own, and the static IR report of the sign-off run. The GDS and the
+# extraction are linked in beside them. The kit's extraction rules hold one corner, so the three SPEF files are
+# one extraction under each corner's name.
 HANDOFF_VIEWS := abstract ss tt ff
-handoff: $(addprefix $(STAGE_DIR)/handoff/.,$(HANDOFF_VIEWS))
-	ln -f $(STAGE_DIR)/6_final.gds $(STAGE_DIR)/handoff/$(FLOW_BLOCK).gds
-	ln -f $(STAGE_DIR)/6_final.spef $(STAGE_DIR)/handoff/$(FLOW_BLOCK).spef
-	@ls $(STAGE_DIR)/handoff
+HANDOFF_DIR := $(STAGE_DIR)/handoff
+handoff: $(addprefix $(HANDOFF_DIR)/.,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/$(FLOW_BLOCK)_ir.rpt
+	ln -f $(STAGE_DIR)/6_final.gds $(HANDOFF_DIR)/$(FLOW_BLOCK).gds
+	for corner in ss tt ff; do ln -f $(STAGE_DIR)/6_final.spef $(HANDOFF_DIR)/$(FLOW_BLOCK)_$$corner.spef; done
+	@ls $(HANDOFF_DIR)
 
-$(STAGE_DIR)/handoff/.%: $(STAGE_DIR)/6_final.odb $(call stamps,$(OPENROAD_COMMON) flow/lib/handoff.tcl)
+$(HANDOFF_DIR)/.%: $(STAGE_DIR)/6_final.odb $(call stamps,$(OPENROAD_COMMON) flow/lib/handoff.tcl)
 	@mkdir -p $(@D)
 	$(call run_stage,$(FLOW_ENV) HANDOFF_VIEW=$* $(OPENROAD) flow/lib/handoff.tcl,$(STAGE_DIR)/handoff_$*.log)
 	@touch $@
+
+$(HANDOFF_DIR)/$(FLOW_BLOCK)_ir.rpt: FORCE
+	@mkdir -p $(@D)
+	tclsh flow/lib/ir_report.tcl $(BUILD)/signoff/whole/ir $@
+	@cat $@
+
+# The views opened in fresh sessions with the platform only, as the parent's team reads them, one corner each.
+handoff-open: handoff
+	@for corner in ss tt ff; do \
+	  HANDOFF_DIR=$(HANDOFF_DIR) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_CORNER=$$corner \
+	    $(OPENROAD) tests/handoff/open_views.tcl > $(HANDOFF_DIR)/open_$$corner.log 2>&1 || \
+	    { tail -n 20 $(HANDOFF_DIR)/open_$$corner.log; exit 1; }; \
+	  grep -E "^(abstract|timing model|netlist):|^wns|^tns" $(HANDOFF_DIR)/open_$$corner.log; \
+	done
+
+# The committed pin order (handoff/) is this generated file; sign-off's rebuilt check holds the two equal.
+pin-order: $(HANDOFF_DIR)/.abstract
+	cp $(HANDOFF_DIR)/$(FLOW_BLOCK)_pins.csv handoff/$(FLOW_BLOCK)_pins.csv
 
 $(STAGE_DIR)/%.png: $(STAGE_DIR)/%.odb $(call stamps,flow/lib/image.tcl)
 	$(call run_stage,$(FLOW_ENV) IMAGE_DB=$*.odb IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \

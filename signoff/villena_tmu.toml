@@ -66,3 +66,8 @@ reason = "held in the ring node from the request toggle until the acknowledge, a
 scheme = "qualified"
 from = ["u_regs.acknowledge_data*"]
 reason = "held in the core from the acknowledge toggle, and taken by the ring node only after the synchronized acknowledge toggle"
+
+# the pin order handed to the three neighbours
+[[rebuilt]]
+committed = "handoff/villena_tmu_pins.csv"
+built = "build/villena_tmu/handoff/villena_tmu_pins.csv"
