@@ -98,7 +98,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 # leaf nets below the tree builder's last level, for 60 ps at TT
-set clock_leaf_buffer BUFx8_ASAP7_75t_L
+set clock_leaf_buffer BUFx4_ASAP7_75t_L
 set clock_leaf_sinks 16
 set clock_leaf_span 30.0
 set hold_margin 10
