@@ -17,6 +17,17 @@ unset_dont_use $fast_cells
 foreach {layers adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
+# The router drops the tree's non-default rules one net at a time, each after a whole round of overflow
+# iterations (run 011: a second round of 15 began after 28 minutes for one net), so they are dropped here at once.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+utl::info FLW 80 "non-default rules dropped on $ndr_nets clock nets"
+
 pin_access
 # The segment array overflows global routing at this size, so the route goes on with its overflow reported, to
 # carry the layout through detailed routing and sign-off, where the overflow comes back as shorts.
