@@ -398,6 +398,16 @@ into a gate therefore has less of the cycle than a path between flops, and
 the gates with the largest fanout (one for each segment's state, 101 flops)
 are the furthest ahead.
 
+The tree builder clusters sinks only on nets with many of them, and below a
+segment gate its last level would drive 9 to 14 flops spread over up to
+100 um, because each bit of a segment's state is placed near its readers.
+Every net that drives flop clock pins is therefore split by location into
+groups of at most 16 flops within 30 um (half perimeter), each behind a
+``BUFx4`` at its centre. Every flop then sits one buffer below the tree's
+last level, so the split adds no skew between nets, and the clock gates'
+own clock pins stay where the tree put them. The tree is built without
+dummy loads.
+
 The macros are taken off the clock net before the tree is built and each is
 hung on the leaf net of the register tree nearest to its clock pin, so that
 the macros are clocked with the flops that drive and capture them. Left on
@@ -457,6 +467,14 @@ halo and sit on the placement grid.
 
 Pins are placed by edge: headers and the ring on the west, lookups on the
 north, results on the east, clocks, resets and test on the south.
+
+Every segment's state is read by the lookup sequencer and the scoreboard,
+which sit along the north edge, so the rows between the segment slices and
+the north edge carry the most wire. Global routing keeps a share of each
+layer's tracks back, more where the cells' pins need the tracks: 40% on M2,
+35% on M3, 25% on M4, 15% on M5 and 10% on M6 and M7. The placer's
+routability pass reads the same reserves, so it spreads the cells where the
+lower layers would fill.
 
 Power
 -----

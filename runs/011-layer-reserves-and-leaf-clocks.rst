@@ -1,0 +1,258 @@
+011: per-layer reserves, a leaf level below every clock net, and the reset bound
+==============================================================================
+
+Run 011 placed the frozen RTL again from the floorplan of run 009 with four
+changes to the flow, each from a report of run 010: per-layer routing
+reserves that the placer reads too, a leaf buffer level below every clock
+net that drives registers, the resets' input delay, and a bounded form of
+the repair stage on the routed layout. The stages up to the global route
+were run in a scratch folder (``build/trial/P1``) with the committed
+scripts and copied into the stage folder, as in run 010.
+
+Where the router failed in run 010
+----------------------------------
+
+The 3,462 markers of run 010 were counted in 10 um bins of the routed
+layout against the cells of ``4_cts.odb`` and the global route's guides
+(a guide's length in its preferred direction, summed by layer). The window
+x 20 to 150 um, y 100 to 180 um, which held 3,089 of the markers, is not
+the densest part of the array. Its cells fill 20 to 64% of the bins, against
+60 to 85% in the south half of the array, which was left with almost no
+markers. It carries more wire on every layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - wire per 10 um bin (um)
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - marker window, run 010
+     - 1,664
+     - 2,111
+     - 1,548
+     - 1,211
+     - 951
+     - 573
+   * - rest of the logic, run 010
+     - 1,390
+     - 1,786
+     - 1,159
+     - 740
+     - 549
+     - 230
+
+At the M3 pitch of 36 nm a 10 um bin holds 2,780 um of track, so the
+window's M3 was at about 76% of its tracks before the power stacks, while
+M7 was at 37%. The window lies between the segment slices and the
+scoreboard and lookup sequencer, which the placer put along the north edge
+(centroids at y 159 and 150 um), so every segment's state runs north through
+it. The cells in it have 26.7 pins per um2 of cell area against 22.6
+elsewhere. Of the 1,966 nets named in the markers, 1,070 markers name
+``VDD`` or ``VSS``, where signal wires meet the rails and the stacks to the
+M7 straps. The marker nets are mostly buffer and inverter outputs of
+``u_summary`` (``BUFx2`` 645, ``INVx1`` 460), with a median length of 30 um
+and 124 um at the ninth decile.
+
+The cause is wire demand on M2 and M3 where the array's state converges,
+rather than the density of its rows. The flat 17% reserve of run 010 let the
+global route fill M2 and M3 there, and the placer saw no congestion because
+it read no reserve at all (its routability pass inflated 0.8% of the cell
+area).
+
+Per-layer reserves
+------------------
+
+``route_adjustments`` in ``flow/villena_tmu/setup.tcl`` now holds a reserve
+for each layer, and ``flow/lib/global_place.tcl`` sets the same reserves
+before the placer's routability pass. Two sets were tried at the global
+route on run 010's clock tree (scratch folders ``L1`` and ``L2``, four
+threads each, 25 and 34 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route, run 010's tree
+     - reserves M2 / M3 / M4 / M5 / M6 / M7
+     - overflow
+     - WNS (ns, SS)
+     - hold (ns, FF)
+   * - run 010
+     - 17% on all
+     - 0
+     - -0.353
+     - -0.098
+   * - L1
+     - 40 / 35 / 25 / 15 / 10 / 10%
+     - 270
+     - -0.803
+     - -0.247
+   * - L2
+     - 50 / 45 / 30 / 15 / 10 / 5%
+     - 4,114
+     - -1.729
+     - -0.335
+
+L1 moved a quarter of the window's M2 and M3 wire to M5 to M7 (M2 1,265,
+M3 1,786, M4 1,577, M5 1,467, M6 1,177, M7 752 um a bin), with 270
+overflowed edges left on run 010's placement. L2 asked for more than the
+upper layers could take. The L1 set was kept. With it the placer's
+routability pass found 9,228 overflowed tiles in its first round and
+inflated 3.6% of the cell area, and no 10 um bin of the placed cells is
+now above 78% (85% in run 009's placement).
+
+Clock slew
+----------
+
+In run 010, 1,011 register clock pins were over 60 ps at TT. All of them
+are driven by a tree buffer (``BUFx12`` 794, ``BUFx16f`` 206, ``BUFx8`` 11)
+on 154 nets of the last level below the segment gates. The tree builder
+clusters sinks only on nets with many sinks, and reported no leaf buffer
+and 95.6 um of wire a sink below each segment gate::
+
+   [INFO CTS-0098] Clock net "u_summary\/gen_segment\[35\].segment_clk"
+   [INFO CTS-0099]  Sinks 107
+   [INFO CTS-0100]  Leaf buffers 0
+   [INFO CTS-0101]  Average sink wire length 95.60 um
+   [INFO CTS-0207]  Dummy loads inserted 6
+
+A segment's 101 flops are spread over the array (segment 35 from x 15 to
+190 um), since each bit is placed near the reads of it, so a last-level net
+of 9 to 14 flops spans up to 100 um. ``flow/villena_tmu/clock.tcl`` now
+splits every net that drives register clock pins into groups of at most 16
+flops within 30 um (half perimeter), by halving along the longer side, and
+puts a ``BUFx4`` at each group's centre. Every register therefore sits one
+buffer below the tree's last level, and the split adds no skew between
+nets. The clock gates' own clock pins stay where the tree put them. The tree
+is also built without dummy loads, which only add capacitance to these nets.
+An earlier form split only the nets with more than one group (2,464
+buffers), which left their flops one buffer later than their neighbours.
+Its hold repair after the tree inserted 8,217 and 16,149 buffers in two
+tries that differed only in legalization, against 8,592 with every net split
+and 5,397 in run 010.
+
+With the tree of this run and the placement's wire estimate, 61 of 28,711
+register clock pins are over 60 ps at TT (worst 76.6 ps), all behind a
+``BUFx4`` leaf buffer, against 132 (worst 86.5 ps) for run 010's tree under
+the same estimate, which routed to 1,011 pins and 415 ps. A ``BUFx8`` leaf
+(trial ``P4``) could not be legalized in the bottom-left corner, so the
+leaf buffers are still too weak for groups of up to 16 flops.
+
+Legalizing the tree and its repairs failed at first (``DPL-0036``) on 10 to
+341 cells in the bottom-left corner and in the macro channels, whose rows the
+placer had filled to its density. The tree stage now legalizes its new cells
+without padding and up to 100 um away, and its last legalization, after the
+hold repair, drops the padding of every cell.
+
+The reset bound
+---------------
+
+The recovery miss of run 010 (-0.088 ns at SS) is the bound of one
+``core_clk`` period from ``core_rst_n`` to the ring-side core reset
+synchronizer. The reset's input delay was the control budget of 590 ps,
+counted from the register clock pin nearest the mean arrival (511 ps at
+SS), so the bound left 75 ps for the wire from the south edge to the ring
+node on the west edge::
+
+   0.5112   clock network delay to the reference pin
+   0.5900   1.1012 v input external delay
+   ...      1.2734 v u_core_reset_in_ring/_4_/A (NAND2x1_ASAP7_75t_L)
+   1.1760   max_delay
+   -0.0974  slack (VIOLATED)
+
+The resets are asynchronous and have no budget in the specification, so the
+bound was at fault, not the placement or the buffering.
+``flow/constraints/control.sdc`` now gives both resets an input delay of 0
+at their clock's source edge, and the bounds in the crossings carry them.
+
+Repair on the routed layout
+---------------------------
+
+The repair stage (``make eco``) is now part of the chain: ``6_final`` is
+built from ``5_3_eco.odb``. Its global route of the touched nets never
+ended in run 010. In the global router's source (``GlobalRouter::
+findNetsObstructions``, read in a public copy, not in the installed build)
+every routed wire is counted as a blockage of the grid, so on a routed
+layout the 13,784 nets would meet a grid already full of the wires that the
+guides also count. The stage now gives each rerouted net its own
+guides, the box of its pins widened by 1.2 um on M1 to M4, or to M7 for a
+net longer than 60 um, and goes straight to the detailed route.
+
+It was run on run 010's ``5_2_route.odb`` (scratch folder ``E1``). The
+repairs read the same figures as in run 010 (1,828 slew buffers, 4,162 hold
+buffers, 7,669 cells changed, 13,784 nets to route again) in 34 minutes on
+four threads. The detailed route then reads the whole routed layout and
+starts with a full first iteration. On eight threads it reached 10% of that
+iteration after 9 minutes 37 seconds at 33.9 GB and 20% after 19 minutes
+34 seconds at 45.4 GB, and was stopped there to free the memory for this
+run's route. A repair of this size costs about as much routing as a first
+route, so it has to be kept small (the tree and the reserves above are meant
+to leave fewer misses for it) and its route is not yet bounded.
+
+Placement, tree and global route
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ns, SS)
+     - TNS (ns)
+     - hold (ns, FF)
+     - cells
+     - overflow
+   * - clock tree and repair, run 010
+     - -0.094
+     - -11.887
+     - +0.007
+     - 172,102
+     -
+   * - clock tree and repair, run 011
+     - -0.083
+     - -2.872
+     - +0.004
+     - 179,982
+     -
+   * - global route, run 010
+     - -0.353
+     - -76.1
+     - -0.098
+     - 172,279
+     - 0
+   * - global route, run 011
+     - -0.629
+     - -152.2
+     - -0.069
+     - 180,134
+     - 271 (M2 34, M4 104, M6 125)
+
+The tree stage split 3,061 clock nets into 4,629 leaf buffers, and its hold
+repair inserted 8,592 buffers (5,397 in run 010). The global route took 32
+minutes on 14 threads. Without the tree's non-default rules dropped at the
+start, the router had spent a first round of 15 overflow iterations (28
+minutes) and then dropped one net's rule and began a second round, so the
+drop at the start was put back. With the per-layer reserves the marker
+window now carries about as much wire as the rest of the logic (M2 1,262
+against 1,165 um a bin, M3 1,758 against 1,713, M7 721 against 542). The
+route was left with 271 overflowed edges, and detailed routing was started
+on it, since a further placement pass did not fit in the session.
+
+The worst path at the global route is the lookup's admission of a decided
+context, as in run 010. Its select fans out through ``BUFx2`` and ``BUFx3``
+stages of ten loads each, 47 to 89 fF over the array, with slews up to
+318 ps, which the placement's estimate did not show when the repair sized
+them::
+
+   u_lookup/head_tag[15]_reg/QN (SDFHx1_ASAP7_75t_L)                      659.2
+   u_lookup/_14617_/Y (XNOR2x2_ASAP7_75t_SL)      3   53.0 fF  225 ps    857.8
+   u_lookup/_14677_/Y (BUFx2_ASAP7_75t_SL)       10   88.7 fF  318 ps   1535.8
+   u_lookup/_14678_/Y (BUFx3_ASAP7_75t_SL)       10   38.1 fF  142 ps   2040.1
+   u_lookup/admitted[62]_reg/D                                          2265.6
+   slack (VIOLATED)                                                     -628.8
+
+The slew misses at the global route are unchanged (5,663 pins against 5,673
+in run 010). The wire estimate that the repairs before routing use was not
+changed in this run.
