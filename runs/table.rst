@@ -232,3 +232,48 @@ SS for setup and at FF for hold, areas in um2.
      -
      -
      - 63.2% final
+   * - 011 trial L1
+     - run 010's tree, reserves 40/35/25/15/10/10% on M2 to M7
+     - global route, 15 overflow iterations
+     - -0.803
+     - -188.712
+     - -0.247
+     - 270
+     -
+     -
+   * - 011 trial L2
+     - run 010's tree, reserves 50/45/30/15/10/5%
+     - global route, 15 overflow iterations
+     - -1.729
+     - -414.645
+     - -0.335
+     - 4,114
+     -
+     -
+   * - 011
+     - RTL of place-03, placed with the L1 reserves
+     - placement
+     - -0.106
+     - -5.407
+     - -0.009
+     -
+     -
+     - 26,365 (59.5%)
+   * - 011
+     - same, leaf clock buffers below every flop clock net
+     - clock tree and repair
+     - -0.083
+     - -2.872
+     - 0.004
+     -
+     -
+     - 28,961 (65.3%)
+   * - 011
+     - same
+     - global route, 15 overflow iterations, no repair
+     - -0.629
+     - -152.157
+     - -0.069
+     - 271
+     -
+     - 28,972 (65.4%)
