@@ -27,7 +27,7 @@ Hand-off views
      - content
    * - abstract LEF
      - ``villena_tmu.lef``: the outline, the signal pins, the ``VDD`` and
-       ``VSS`` pins on M9, and obstructions over the block on M1 to M7
+       ``VSS`` pins on M9, and obstructions over the block on M1 to M9
    * - netlist
      - ``villena_tmu.v``: the final netlist
    * - parasitics
@@ -382,9 +382,10 @@ The specification gives the block M1 to M7 for signals and M9 for its supply
 pins, and the Villena-TMU block plan keeps M8 and M9 for power. Inside the
 block, signal wiring is on M1 to M7 (run 010, ``make check-final``), with the
 clock nets on M4 to M7, and M7 also carries the block's supply straps. M8 and
-M9 carry supply only. The abstract obstructs M1 to M7 over the block, and the
-block's straps occupy M8 and M9 above it. No parent signal is therefore
-routed over the block. The parent's signals meet the block at its pins on the
+M9 carry supply only. The abstract obstructs every metal layer from M1 to M9
+over the whole block, M8 and M9 because the block's straps occupy them, and
+leaves the 23 supply pin shapes of each supply open on M9. No parent signal
+is therefore routed over the block. The parent's signals meet the block at its pins on the
 die edge, on M4, M5 and M6.
 
 Inside the outline, the 4.32 um margin between the die and the core holds no
