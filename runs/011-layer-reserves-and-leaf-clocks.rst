@@ -256,3 +256,37 @@ them::
 The slew misses at the global route are unchanged (5,663 pins against 5,673
 in run 010). The wire estimate that the repairs before routing use was not
 changed in this run.
+
+Hand-off views of run 010
+-------------------------
+
+The views were written from run 010's final database, the last one with a
+whole sign-off run, by ``flow/lib/handoff.tcl`` and
+``flow/lib/ir_report.tcl`` called directly with the stage folder of run 010
+(``build/run010``), since ``make handoff`` would first have rebuilt the
+layout with this run's scripts. The abstract, netlist, SDC and pin order
+took 1 minute 13 seconds, the SS timing model 1 minute 59 seconds on two
+threads, and the TT and FF models 3 minutes 53 seconds and 4 minutes
+27 seconds on one thread beside the detailed route, about 12 minutes in
+all. The IR report reads the sign-off run's analysis::
+
+   VDD  power 5.14e-02 W  supply 7.00e-01 V  worst drop 7.01e-03 V (1.00%)  at x 201.3120 y 132.5700 um on M1
+   VSS  power 5.14e-02 W  supply 0.00e+00 V  worst drop 8.38e-03 V (1.20%)  at x 223.7490 y 91.2600 um on M1
+
+``tests/handoff/open_views.tcl`` then read the views for each corner in a
+fresh OpenROAD session with only the platform's LEF and Liberty: the
+abstract, the timing model beside the kit's cells of that corner, and the
+netlist linked against them with the ``func`` SDC and the SPEF. Each
+session took about 1 minute 40 seconds and 3.4 GB::
+
+   abstract: villena_tmu 257.742 x 186.570 um, 350 signal pins, supply pins on M9,
+     obstructions on LVTN LVTP M1 M2 M3 M4 M5 M6 M7 M8 M9 SLVTN SLVTP
+   timing model: villena_tmu_ss/villena_tmu, 359 pins
+   netlist: 707055 top-level cells, 350 ports
+   wns max -649.597   (SS; TT -331.921, FF -158.531)
+
+The worst slack read by a user of the netlist and SPEF equals sign-off's at
+SS (-0.650 ns). The abstract obstructs M8 and M9 as well as M1 to M7,
+because the block's straps occupy them, and it carries the implant layers
+of the cells, which a parent's router ignores. The integration notes say
+so. The Liberty models' arcs were not compared with the flat netlist's.
