@@ -276,8 +276,10 @@ all. The IR report reads the sign-off run's analysis::
 ``tests/handoff/open_views.tcl`` then read the views for each corner in a
 fresh OpenROAD session with only the platform's LEF and Liberty: the
 abstract, the timing model beside the kit's cells of that corner, and the
-netlist linked against them with the ``func`` SDC and the SPEF. Each
-session took about 1 minute 40 seconds and 3.4 GB::
+netlist linked against them with the ``func`` SDC and the SPEF. The
+sessions took 1 minute 39 seconds (SS), 3 minutes 21 seconds (TT) and
+2 minutes 50 seconds (FF), the last two beside the detailed route, at up to
+3.4 GB::
 
    abstract: villena_tmu 257.742 x 186.570 um, 350 signal pins, supply pins on M9,
      obstructions on LVTN LVTP M1 M2 M3 M4 M5 M6 M7 M8 M9 SLVTN SLVTP
