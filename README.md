@@ -15,8 +15,8 @@ on its east side. The NIC carries four copies.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| specific-source latency, match in the first row read | at most 6 cycles | 6 cycles | bench `latency` |
-| wildcard-source latency, match in the first row read | at most 10 cycles | 10 cycles | bench `latency` |
+| specific-source latency, match in the first row read | at most 6 cycles | 6 cycles on the RTL and on run 010's final netlist (`FIGURE specific_latency_cycles`, idle-block directed test, four starts each) | bench `latency`; sign-off `gatesim` of run 010 |
+| wildcard-source latency, match in the first row read | at most 10 cycles | 10 cycles on the RTL and on run 010's final netlist (`FIGURE wildcard_latency_cycles`) | bench `latency`; sign-off `gatesim` of run 010 |
 | sustained throughput, 64 segments | 5.0 cycles a pair | 5.00 cycles a pair | bench `workload` |
 | `core_clk` at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, no negative slack | routed, sign-off's extraction: WNS -0.650 ns, 1,526 of 56,908 endpoints, 161 ns in all | `runs/010-clean-global-route.rst` |
 | hold at FF | no negative slack | routed, sign-off's extraction: -0.117 ns, 807 endpoints (-0.089 ns at SS) | `runs/010-clean-global-route.rst` |
