@@ -257,6 +257,136 @@ The slew misses at the global route are unchanged (5,663 pins against 5,673
 in run 010). The wire estimate that the repairs before routing use was not
 changed in this run.
 
+Detailed routing
+----------------
+
+``make build/villena_tmu/5_2_route.odb FLOW_THREADS=14`` ran thirteen
+iterations in 3 hours 5 minutes (10:33 to 13:41), and left 131 markers,
+against 3,462 after nine in run 010:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - markers, run 010
+     - markers, run 011
+     - minutes, run 011
+   * - 0
+     - 145,858
+     - 111,869
+     - 31
+   * - 1
+     - 65,296
+     - 40,852
+     - 52
+   * - 2
+     - 65,689
+     - 39,266
+     - 43
+   * - 3
+     - 17,640
+     - 5,449
+     - 27
+   * - 4
+     - 10,319
+     - 1,874
+     -
+   * - 5
+     - 7,063
+     - 1,083
+     -
+   * - 6
+     - 5,219
+     - 595
+     -
+   * - 7
+     - 4,046
+     - 399
+     -
+   * - 8
+     - 3,462
+     - 368
+     -
+   * - 9 to 12
+     -
+     - 314, 220, 159, 131
+     - 3 to 6 each
+
+The markers still fell by a sixth an iteration at the end, so more
+iterations would have taken more of them::
+
+   Viol/Layer          M2     M3     V3
+   CutSpcTbl            0      0      1
+   EOL                  3      0      0
+   Metal Spacing        1     21      0
+   Recheck              4      2      0
+   Short                8     82      0
+   eolKeepOut           9      0      0
+
+102 of the 131 name ``VDD`` or ``VSS``, mostly shorts on M3 with the
+stacks from the rails to the M7 straps, and 92 lie in the summary array
+north of y 100 um. The first iterations show where the reserves acted: M2
+shorts fell from 15,157 to 6,134 and M2 end-of-line keep-out markers from
+31,557 to 21,657 in iteration 0, while M5 and M6, which now carry more wire,
+had more markers than before (M6 metal spacing 3,932 against 2,636).
+
+Memory peaked at 47.8 GB on 14 threads, as in run 010 on 13, with up to
+30 GB in swap. It grows with the share of the layout routed in the first
+iteration (19.8 GB at 10%, 33.9 GB at 20%, 44.0 GB at 50%, against 19.1,
+32.8 and 42.7 GB in run 010), and the repair stage's route on eight threads
+held 33.9 GB at 10% of its first iteration. The thread count therefore does
+not set the memory, and fewer threads would only lengthen the run. No
+count below 13 was run on the same input, so this rests on those three runs.
+
+Finish
+------
+
+The repair stage was not run: its detailed route over the whole routed
+layout does not fit in a session beside the rest (see above). To build the
+final layout with ``make final``, ``5_3_eco.odb`` was made a copy of
+``5_2_route.odb``, and ``build/villena_tmu/5_3_eco.txt`` says so. The
+finish stage's own extraction reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - finish stage, flow's extraction
+     - WNS (ns, SS)
+     - TNS (ns)
+     - hold (ns, FF)
+     - slew misses
+     - capacitance misses
+   * - run 010
+     - -0.650
+     - -162.8
+     - -0.117
+     - 13,885
+     - 43
+   * - run 011
+     - -0.879
+     - -364.0
+     - -0.095
+     - 11,072
+     - 139
+
+Setup is worse than in run 010. The worst path is again the lookup's
+admission of a decided context, where an ``AO22x1`` drives 66 fF of routed
+wire at 570 ps and a ``BUFx2`` 123 fF at 505 ps; the repairs before routing
+sized them for the placement's estimate::
+
+   u_lookup/_14617_/Y (XNOR2x2_ASAP7_75t_SL)      3   55.9 fF  234 ps     895.2
+   u_lookup/_25293_/Y (AO22x1_ASAP7_75t_SL)       2   66.0 fF  570 ps    1397.7
+   u_lookup/_26038_/Y (BUFx2_ASAP7_75t_SL)       10  123.3 fF  505 ps    1874.1
+   u_lookup/_26212_/Y (AND2x2_ASAP7_75t_L)        1    1.8 fF           2438.2
+   u_lookup/admitted[44]_reg/D                                          2579.7
+   slack (VIOLATED)                                                     -878.8
+
+These are the misses that the repair on the routed parasitics is for, and
+the worst slews (1.87 ns at ``u_summary`` gate inputs) are of the same kind.
+``make check-final`` passed: 55.9% at the floorplan, 65.1% final, SLVT 0.6%
+(1,137 of 175,457 cells), all 350 pins on their sides and layers, signal
+wiring on M1 to M7, 27,605 flops on 16 chains.
+
 Hand-off views of run 010
 -------------------------
 
