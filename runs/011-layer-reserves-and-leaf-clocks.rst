@@ -383,6 +383,38 @@ sized them for the placement's estimate::
 
 These are the misses that the repair on the routed parasitics is for, and
 the worst slews (1.87 ns at ``u_summary`` gate inputs) are of the same kind.
+``make clock-report``, which now also gives the worst register clock-pin
+slew, read on the final layout's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``core_clk`` insertion min / mean / max (ps)
+     - skew (ps), run 011
+     - skew (ps), run 010
+     - worst clock-pin slew (ps)
+   * - SS
+     - 541.7 / 627.6 / 771.0
+     - 229.3
+     - 205.9
+     -
+   * - TT
+     - 411.0 / 480.5 / 607.4
+     - 196.4
+     - 191.5
+     - 79.9 (415 in run 010)
+   * - FF
+     - 338.3 / 397.8 / 514.4
+     - 176.1
+     - 185.5
+     - 60.3
+
+The leaf level adds about 80 ps of insertion at SS and the skew is a little
+larger. The worst clock pin at TT is ``gen_bank[2].u_lane/entry_valid_reg``,
+so the 60 ps bar is still missed, but by 20 ps rather than 355. ``ring_clk``
+is 187 to 217 ps at SS with 29.6 ps of skew and at most 33.9 ps of slew.
+
 ``make check-final`` passed: 55.9% at the floorplan, 65.1% final, SLVT 0.6%
 (1,137 of 175,457 cells), all 350 pins on their sides and layers, signal
 wiring on M1 to M7, 27,605 flops on 16 chains.

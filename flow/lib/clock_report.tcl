@@ -63,8 +63,17 @@ foreach clock [all_clocks] {
   if {!$buffers || $maximum <= 0} {
     utl::error FLW 103 "$name has no clock tree: $buffers buffers between $port and [llength $latencies] register clock pins"
   }
-  set line [format "%-3s %-9s %6d pins %5d buffers  insertion min %7.1f mean %7.1f max %7.1f ps  skew %6.1f ps" \
-    $corner $name [llength $latencies] $buffers $minimum $mean $maximum [expr {$maximum - $minimum}]]
+  set worst_slew 0.0
+  set worst_pin ""
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  set line [format "%-3s %-9s %6d pins %5d buffers  insertion min %7.1f mean %7.1f max %7.1f ps  skew %6.1f ps  worst slew %6.1f ps at %s" \
+    $corner $name [llength $latencies] $buffers $minimum $mean $maximum [expr {$maximum - $minimum}] $worst_slew $worst_pin]
   puts $report $line
   utl::info FLW 100 $line
 }

@@ -1,4 +1,3 @@
-# Static drop of each supply from the sign-off run's analysis, with the worst point of each.
 lassign $argv ir_dir report_file
 
 set report [open $report_file w]

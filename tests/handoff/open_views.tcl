@@ -1,12 +1,10 @@
-# The hand-off views read as the parent's team reads them: a fresh session with the platform and nothing of the
-# flow's own setup. Any view that cannot be read stops the session with an error.
 set handoff $::env(HANDOFF_DIR)
 set lef_dir $::env(PLATFORM_DIR)/lef
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 set corner [string toupper $::env(HANDOFF_CORNER)]
 set design villena_tmu
 
-# abstract
+# abstract, read with the platform only and nothing of the flow's setup
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach vt {L SL} {
   read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef

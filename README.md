@@ -9,7 +9,7 @@ oldest entries. The block is one flat ASAP7 layout, `villena_tmu`, for 850 MHz
 at SS (0.63 V, 100 C), with eight `fakeram7_128x64` macros in four bank tiles
 on its east side. The NIC carries four copies.
 
-![routed layout of run 010](runs/010-route.png)
+![routed layout of run 011](runs/011-route.png)
 
 ## Targets and results
 
@@ -26,8 +26,8 @@ on its east side. The NIC carries four copies.
 | static IR drop | 3% per rail | 1.20% (8.4 mV), sign-off's drop figure at TT, on the workload's power with 1.5 mW a macro, fed at the 23 M9 pin shapes of each supply | run 010, sign-off `ir` |
 | line and branch coverage, all bench runs together | at least 90% each | lines 100% (744 of 744), branches 99.7% (300 of 301). The one arm not reached is the saturation of the error counters at 0xFFFF, which needs 65,536 counted events, more than the 40 s of bench time allow. Two arms that no input reaches are excluded, with their reasons, in the sign-off configuration. | `signoff run signoff/villena_tmu.toml --only coverage -j 4` at commit efe91bc |
 | bench run time, twelve runs together | under 40 s | 32.2 s, and 38.3 s in an earlier run of the same sources on a busier machine | `signoff run signoff/villena_tmu.toml --only bench -j 4` at commit efe91bc |
-| routing | no overflow, routed clean | global route without overflow after 15 iterations; detailed route left 3,462 markers after nine iterations, in the summary array | `runs/010-clean-global-route.rst` |
-| clock tree at SS | | `core_clk` insertion 459 to 665 ps, skew 206 ps; `ring_clk` 151 to 176 ps, skew 26 ps (`make clock-report`) | run 010 |
+| routing | no overflow, routed clean | global route with 271 overflowed edges after 15 iterations at per-layer reserves; detailed route left 131 markers after thirteen iterations (3,462 after nine in run 010), 102 of them against the supply stacks in the summary array | `runs/011-layer-reserves-and-leaf-clocks.rst` |
+| clock tree | clock-pin slew at most 60 ps at TT (sign-off's bar for ASAP7) | `core_clk` at SS: insertion 542 to 771 ps, skew 229 ps; worst register clock-pin slew 79.9 ps at TT (415 ps in run 010); `ring_clk` at SS 187 to 217 ps, skew 30 ps (`make clock-report`) | run 011 |
 | power on the workload | | 51.5 mW at TT, 31.4 mW of it in the macros and 8.6 mW in the clock network | run 010, sign-off `power` |
 | sign-off | SIGNOFF PASS | SIGNOFF OPEN, 22 checks passed; routing, drc, lvs, slack, clocks and electrical are open, with their rows in `signoff/pending` | run 010 |
 
@@ -107,22 +107,24 @@ failing test. The outline is fixed with it (die 257.742 x 186.570 um, core
 and the coverage check.
 
 Run 009 took the frozen RTL through `make signoff` to a routed GDS and the
-whole sign-off run, in both modes at SS, TT and FF. Run 010 built the clock
-tree and everything after it again from run 009's placement, with a slew
-repair after the tree and a global route that keeps 17% of the tracks back,
-and ran `make signoff` on the result. The block is not signed off. The
-global route now ends without overflow, and the `core_clk` skew fell from
-497 to 206 ps at SS, but detailed routing left 3,462 markers in the summary
-array, where the rows are too dense for pin access, and no repair has been
-run on the routed parasitics. The project's own checks (final four-state
-check, scan shift through all 16 chains with its broken-chain test, final
-layout check and clock report) passed. Open items stand in
-`signoff/pending`.
+whole sign-off run, in both modes at SS, TT and FF, and run 010 did the same
+from the clock tree on. The last whole sign-off run, run 010's, ended
+SIGNOFF OPEN with 22 checks passed, and its open items stand in
+`signoff/pending`. The block is not signed off.
 
-A repair stage on the routed parasitics (`make eco`) is written and has
-been run up to its incremental global route, but not yet through its
-detailed route, so it is not part of the chain to the final layout
-(`runs/010-clean-global-route.rst`).
+Run 011 placed the design again with per-layer routing reserves that the
+placer reads too, a leaf clock buffer below every flop clock net, and the
+resets' input delay at their clock's source edge
+(`runs/011-layer-reserves-and-leaf-clocks.rst`). Its detailed route left 131
+markers after thirteen iterations, against 3,462 in run 010. Setup on the
+finish stage's extraction is -0.879 ns (run 010: -0.650 ns) and hold
+-0.095 ns, with 11,072 slew misses, nearly all on nets that the route made
+longer than the placement's estimate. The repair on the routed parasitics
+(`make eco`), now in the chain, is for those, but it was not run in run 011:
+its detailed route starts with a full first iteration over the routed
+layout, which on run 010's route reached 20% in 20 minutes on eight threads
+at 45 GB. Run 011's final layout was built with the route standing in for
+the repair stage's output, and no whole sign-off run was made on it.
 
 Two mutants of the control draw survive the bench. By the reasoning below,
 which is not a proof, neither changes any port in any cycle. With the bank 0
@@ -137,6 +139,7 @@ The block is one level, with no hardened block inside it, so flat timing
 across levels does not apply.
 
 Detailed routing of this design needs about 48 GB of memory and, on a
-47 GB machine, swap beside it. Nine iterations took 3 hours 8 minutes on
-13 threads (run 010), and the whole flow with the sign-off run takes about
-6 hours.
+47 GB machine, up to 30 GB of swap beside it, whatever the thread count.
+Thirteen iterations took 3 hours 5 minutes on 14 threads (run 011), and the
+whole flow with the sign-off run takes about 6 hours, more with the repair
+stage.
