@@ -419,6 +419,79 @@ is 187 to 217 ps at SS with 29.6 ps of skew and at most 33.9 ps of slew.
 (1,137 of 175,457 cells), all 350 pins on their sides and layers, signal
 wiring on M1 to M7, 27,605 flops on 16 chains.
 
+Sign-off checks on run 011
+--------------------------
+
+No whole sign-off run was made on run 011, so ``signoff/pending`` still
+holds what run 010's whole run left open. ``signoff run
+signoff/villena_tmu.toml -j 8 --only slack,clocks,electrical --out
+build/signoff/partial_011`` was started on the final layout at 13:48. By
+14:32 it had printed its slack and electrical items in both modes at SS, TT
+and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run 010 (whole run)
+     - run 011
+   * - setup at SS
+     - -0.650 ns, 1,526 endpoints
+     - -0.879 ns, 3,145 endpoints, 369.7 ns in all
+   * - setup at TT, FF
+     - -0.332 ns, -0.159 ns
+     - -0.521 ns (189), -0.307 ns (65)
+   * - hold at FF, TT, SS
+     - -0.117 ns (807), -0.089 ns at SS (61)
+     - -0.095 ns (1,613), -0.090 ns (855), -0.080 ns (378)
+   * - recovery at SS
+     - -0.088 ns
+     - not among the failing items
+   * - slew at SS, TT, FF
+     - 13,845 pins at SS, worst 1.459 ns
+     - 11,071, 4,827 and 3,192 pins, worst 1.873 ns
+   * - capacitance at SS
+     - 41 pins, worst 68.4 fF
+     - 134 pins, worst 142.8 fF
+
+The worst hold paths are scan inputs of the summary array
+(``u_scoreboard/stamp_arrival[11]_reg/QN`` to
+``u_summary/all_count[281]_reg/SI``), which the hold repairs before routing
+had fixed on the placement's estimate. Its clock items had not been printed
+when this record was written.
+
+Findings of the closure work, as they stand
+-------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - state after run 011
+   * - routing in the summary array
+     - cause found (wire demand on M2 and M3 where the state converges
+       north); per-layer reserves read by the placer; 131 markers after
+       thirteen iterations for 3,462; 271 overflowed edges left at the
+       global route
+   * - clock slew and skew
+     - cause found (no leaf clustering below the segment gates); leaf level
+       below every flop clock net; worst 79.9 ps at TT for 415 ps, skew
+       229 ps at SS for 206; leaf buffers too weak for 16 flops
+   * - routed slews
+     - not worked on in this run; the routed slews and the worst setup
+       paths are still on nets that the placement's estimate sizes too
+       small
+   * - repair stage
+     - in the chain, with its own guides in place of the global route; its
+       detailed route is not bounded (a full first iteration over the
+       routed layout) and it was not run on run 011
+   * - detailed-route memory and iterations
+     - memory set by the routed layout, not the threads; thirteen
+       iterations, the markers still falling at the end
+   * - recovery on the core reset
+     - the bound was at fault; the resets' input delay is now 0 at their
+       clock's source edge, and recovery no longer fails
+
 Hand-off views of run 010
 -------------------------
 

@@ -18,8 +18,8 @@ on its east side. The NIC carries four copies.
 | specific-source latency, match in the first row read | at most 6 cycles | 6 cycles on the RTL and on run 010's final netlist (`FIGURE specific_latency_cycles`, idle-block directed test, four starts each) | bench `latency`; sign-off `gatesim` of run 010 |
 | wildcard-source latency, match in the first row read | at most 10 cycles | 10 cycles on the RTL and on run 010's final netlist (`FIGURE wildcard_latency_cycles`) | bench `latency`; sign-off `gatesim` of run 010 |
 | sustained throughput, 64 segments | 5.0 cycles a pair | 5.00 cycles a pair | bench `workload` |
-| `core_clk` at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, no negative slack | routed, sign-off's extraction: WNS -0.650 ns, 1,526 of 56,908 endpoints, 161 ns in all | `runs/010-clean-global-route.rst` |
-| hold at FF | no negative slack | routed, sign-off's extraction: -0.117 ns, 807 endpoints (-0.089 ns at SS) | `runs/010-clean-global-route.rst` |
+| `core_clk` at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, no negative slack | routed, sign-off's extraction, repair stage not run: WNS -0.879 ns, 3,145 of 56,908 endpoints, 370 ns in all (run 010: -0.650 ns, 1,526 endpoints); TT -0.521 ns, FF -0.307 ns | run 011, `signoff run --only slack,clocks,electrical` |
+| hold at FF | no negative slack | routed, sign-off's extraction: -0.095 ns, 1,613 endpoints (-0.080 ns at SS); recovery now passes (run 010: -0.088 ns) | run 011, same run |
 | cell count | about 150,000 at 64 segments (ceiling 300,000) | 151,257 after synthesis and 167,594 placed (sign-off figures) | run 010 |
 | outline, fixed at RTL freeze | 1.4 to 1, 56% starting utilization | die 257.742 x 186.570 um (48,087 um2), core 249.102 x 177.930 um (1.40, 44,323 um2), 55.9% at the floorplan and 63.2% final | run 010, `make check-final` |
 | SLVT share | at most 28% of cells | 0.4% (720 of 167,602) | run 010, `make check-final` |
