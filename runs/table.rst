@@ -277,3 +277,21 @@ SS for setup and at FF for hold, areas in um2.
      - 271
      -
      - 28,972 (65.4%)
+   * - 011
+     - same
+     - detailed route, thirteen iterations
+     -
+     -
+     -
+     -
+     - 131 markers
+     -
+   * - 011
+     - same, repair stage not run
+     - finish (sign-off's slack check)
+     - -0.879
+     - -369.7
+     - -0.095
+     -
+     -
+     - 65.1% final
