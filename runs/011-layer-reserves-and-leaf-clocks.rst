@@ -425,9 +425,9 @@ Sign-off checks on run 011
 No whole sign-off run was made on run 011, so ``signoff/pending`` still
 holds what run 010's whole run left open. ``signoff run
 signoff/villena_tmu.toml -j 8 --only slack,clocks,electrical --out
-build/signoff/partial_011`` was started on the final layout at 13:48. By
-14:32 it had printed its slack and electrical items in both modes at SS, TT
-and FF:
+build/signoff/partial_011`` ran on the final layout from 13:48 to 14:43
+and ended ``SIGNOFF PARTIAL`` with slack, clocks and electrical open, in
+both modes at SS, TT and FF:
 
 .. list-table::
    :header-rows: 1
@@ -446,7 +446,13 @@ and FF:
      - -0.095 ns (1,613), -0.090 ns (855), -0.080 ns (378)
    * - recovery at SS
      - -0.088 ns
-     - not among the failing items
+     - +0.821 ns (passes)
+   * - clock-pin slew at TT (at most 60 ps)
+     - 415 ps, 1,011 of 27,617 pins
+     - 79.9 ps, 61 pins
+   * - port register skew at SS (at most 58.8 ps)
+     - passes (52 ps)
+     - 59.0 ps, 1 of 410 registers (``u_results/res_data[36]_reg``)
    * - slew at SS, TT, FF
      - 13,845 pins at SS, worst 1.459 ns
      - 11,071, 4,827 and 3,192 pins, worst 1.873 ns
@@ -457,8 +463,8 @@ and FF:
 The worst hold paths are scan inputs of the summary array
 (``u_scoreboard/stamp_arrival[11]_reg/QN`` to
 ``u_summary/all_count[281]_reg/SI``), which the hold repairs before routing
-had fixed on the placement's estimate. Its clock items had not been printed
-when this record was written.
+had fixed on the placement's estimate. The port register skew now misses
+by 0.2 ps, because the leaf level added insertion unevenly.
 
 Findings of the closure work, as they stand
 -------------------------------------------
@@ -475,8 +481,9 @@ Findings of the closure work, as they stand
        global route
    * - clock slew and skew
      - cause found (no leaf clustering below the segment gates); leaf level
-       below every flop clock net; worst 79.9 ps at TT for 415 ps, skew
-       229 ps at SS for 206; leaf buffers too weak for 16 flops
+       below every flop clock net; 61 pins over 60 ps at TT (worst 79.9 ps)
+       for 1,011 (415 ps), skew 229 ps at SS for 206, port register skew
+       over by 0.2 ps; leaf buffers too weak for 16 flops
    * - routed slews
      - not worked on in this run; the routed slews and the worst setup
        paths are still on nets that the placement's estimate sizes too

@@ -18,7 +18,7 @@ on its east side. The NIC carries four copies.
 | specific-source latency, match in the first row read | at most 6 cycles | 6 cycles on the RTL and on run 010's final netlist (`FIGURE specific_latency_cycles`, idle-block directed test, four starts each) | bench `latency`; sign-off `gatesim` of run 010 |
 | wildcard-source latency, match in the first row read | at most 10 cycles | 10 cycles on the RTL and on run 010's final netlist (`FIGURE wildcard_latency_cycles`) | bench `latency`; sign-off `gatesim` of run 010 |
 | sustained throughput, 64 segments | 5.0 cycles a pair | 5.00 cycles a pair | bench `workload` |
-| `core_clk` at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, no negative slack | routed, sign-off's extraction, repair stage not run: WNS -0.879 ns, 3,145 of 56,908 endpoints, 370 ns in all (run 010: -0.650 ns, 1,526 endpoints); TT -0.521 ns, FF -0.307 ns | run 011, `signoff run --only slack,clocks,electrical` |
+| `core_clk` at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, no negative slack | routed, sign-off's extraction, repair stage not run: WNS -0.879 ns, 3,145 of 56,908 endpoints, 370 ns in all (run 010: -0.650 ns, 1,526 endpoints); TT -0.521 ns, FF -0.307 ns | run 011, `signoff run --only slack,clocks,electrical` (SIGNOFF PARTIAL) |
 | hold at FF | no negative slack | routed, sign-off's extraction: -0.095 ns, 1,613 endpoints (-0.080 ns at SS); recovery now passes (run 010: -0.088 ns) | run 011, same run |
 | cell count | about 150,000 at 64 segments (ceiling 300,000) | 151,257 after synthesis and 167,594 placed (sign-off figures) | run 010 |
 | outline, fixed at RTL freeze | 1.4 to 1, 56% starting utilization | die 257.742 x 186.570 um (48,087 um2), core 249.102 x 177.930 um (1.40, 44,323 um2), 55.9% at the floorplan and 63.2% final | run 010, `make check-final` |
@@ -27,7 +27,7 @@ on its east side. The NIC carries four copies.
 | line and branch coverage, all bench runs together | at least 90% each | lines 100% (744 of 744), branches 99.7% (300 of 301). The one arm not reached is the saturation of the error counters at 0xFFFF, which needs 65,536 counted events, more than the 40 s of bench time allow. Two arms that no input reaches are excluded, with their reasons, in the sign-off configuration. | `signoff run signoff/villena_tmu.toml --only coverage -j 4` at commit efe91bc |
 | bench run time, twelve runs together | under 40 s | 32.2 s, and 38.3 s in an earlier run of the same sources on a busier machine | `signoff run signoff/villena_tmu.toml --only bench -j 4` at commit efe91bc |
 | routing | no overflow, routed clean | global route with 271 overflowed edges after 15 iterations at per-layer reserves; detailed route left 131 markers after thirteen iterations (3,462 after nine in run 010), 102 of them against the supply stacks in the summary array | `runs/011-layer-reserves-and-leaf-clocks.rst` |
-| clock tree | clock-pin slew at most 60 ps at TT (sign-off's bar for ASAP7) | `core_clk` at SS: insertion 542 to 771 ps, skew 229 ps; worst register clock-pin slew 79.9 ps at TT (415 ps in run 010); `ring_clk` at SS 187 to 217 ps, skew 30 ps (`make clock-report`) | run 011 |
+| clock tree | clock-pin slew at most 60 ps at TT (sign-off's bar for ASAP7) | `core_clk` at SS: insertion 542 to 771 ps, skew 229 ps; worst register clock-pin slew 79.9 ps at TT, 61 of 27,617 pins over (415 ps and 1,011 pins in run 010), port register skew 59.0 ps against 58.8 at SS; `ring_clk` at SS 187 to 217 ps, skew 30 ps (`make clock-report`) | run 011 |
 | power on the workload | | 51.5 mW at TT, 31.4 mW of it in the macros and 8.6 mW in the clock network | run 010, sign-off `power` |
 | sign-off | SIGNOFF PASS | SIGNOFF OPEN, 22 checks passed; routing, drc, lvs, slack, clocks and electrical are open, with their rows in `signoff/pending` | run 010 |
 
