@@ -7,7 +7,9 @@ reserves that the placer reads too, a leaf buffer level below every clock
 net that drives registers, the resets' input delay, and a bounded form of
 the repair stage on the routed layout. The stages up to the global route
 were run in a scratch folder (``build/trial/P1``) with the committed
-scripts and copied into the stage folder, as in run 010.
+scripts and copied into the stage folder, as in run 010. The two placement
+stages ran before the resets' input delay was changed, so they read the old
+one. Every later stage read the committed constraints.
 
 Where the router failed in run 010
 ----------------------------------
