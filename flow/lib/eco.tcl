@@ -34,6 +34,39 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Clock drivers: repair_design leaves clock nets alone, so a buffer or gate whose register clock pins slew over
+# eco_clock_slew at the worst loaded corner is sized up here, two steps of its family a round.
+proc clock_pin_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    set slew [get_property [get_pins [$iterm getName]] slew_max]
+    if {$slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+set clock_resized 0
+for {set round 0} {$round < $eco_clock_rounds} {incr round} {
+  set resized_now 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|ICG)x([0-9a-z]+)_(ASAP7_75t_[A-Z]+)$} $master -> family size flavor]} continue
+    set sizes [dict get $eco_clock_sizes $family]
+    set at [lsearch -exact $sizes $size]
+    if {$at < 0 || $at == [llength $sizes] - 1} continue
+    set output [$inst findITerm [expr {$family eq "BUF" ? "Y" : "GCLK"}]]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    if {[clock_pin_slew $net] <= $eco_clock_slew} continue
+    set target [lindex $sizes [expr {min($at + 2, [llength $sizes] - 1)}]]
+    replace_cell [$inst getName] ${family}x${target}_$flavor
+    incr resized_now
+  }
+  incr clock_resized $resized_now
+  if {!$resized_now} break
+}
+utl::info FLW 101 "$clock_resized clock buffers and gates sized up for register clock-pin slew over $eco_clock_slew ps"
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin {*}$eco_setup_limits {*}$eco_moves
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$eco_moves
@@ -54,13 +87,39 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# every net on a new, resized or moved cell is routed again
+# Every net on a new, moved or resized cell is routed again, except where a cell only changed threshold voltage:
+# the flavours of a cell share their pin shapes, which is checked here master against master.
+proc pin_shapes {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+set same_pins [dict create]
 set changed_cells 0
+set flavour_only 0
 set changed_nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
     continue
+  }
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 1 end] eq [lrange $now 1 end]} {
+    set pair [list [lindex [dict get $before $name] 0] [lindex $now 0]]
+    if {![dict exists $same_pins $pair]} {
+      dict set same_pins $pair [expr {[pin_shapes [lindex $pair 0]] eq [pin_shapes [lindex $pair 1]]}]
+    }
+    if {[dict get $same_pins $pair]} {
+      incr flavour_only
+      continue
+    }
   }
   incr changed_cells
   foreach iterm [$inst getITerms] {
@@ -76,7 +135,7 @@ foreach net [dict values $changed_nets] {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 100 "$changed_cells cells added, resized or moved; [dict size $changed_nets] nets to route again"
+utl::info FLW 100 "$changed_cells cells added, resized or moved; [dict size $changed_nets] nets to route again; $flavour_only cells changed threshold voltage only, their wiring kept"
 
 # The global router would count every routed wire as a blockage and search the whole grid again, so each
 # rerouted net gets its guides here instead: the box of its pins, widened by a margin, on the layers up to the

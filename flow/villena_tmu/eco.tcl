@@ -10,3 +10,8 @@ set eco_route_iterations 8
 set eco_guide_margin 1.2
 set eco_long_net 60.0
 set eco_short_net_top_layer M4
+# Register clock-pin slew is judged at TT against 60 ps; the ECO session reads the worst loaded corner (SS), where
+# run 011's worst clock pin read 117.0 ps against 79.9 ps at TT (clock report). 75 ps at SS stands for about 51 ps at TT.
+set eco_clock_slew 75.0
+set eco_clock_rounds 3
+set eco_clock_sizes {BUF {2 3 4 4f 5 6f 8 10 12f} ICG {1 2 3 4 5}}
