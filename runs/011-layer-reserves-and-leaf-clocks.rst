@@ -424,12 +424,47 @@ wiring on M1 to M7, 27,605 flops on 16 chains.
 Sign-off checks on run 011
 --------------------------
 
-No whole sign-off run was made on run 011, so ``signoff/pending`` still
-holds what run 010's whole run left open. ``signoff run
-signoff/villena_tmu.toml -j 8 --only slack,clocks,electrical --out
+``signoff run signoff/villena_tmu.toml -j 8 --only slack,clocks,electrical --out
 build/signoff/partial_011`` ran on the final layout from 13:48 to 14:43
 and ended ``SIGNOFF PARTIAL`` with slack, clocks and electrical open, in
-both modes at SS, TT and FF:
+both modes at SS, TT and FF. The whole run followed in the next session
+(``make signoff`` at commit 15aa8f3, with ``--record``), on the same
+final layout: 1 hour 50 minutes with eight jobs, beside the project's own
+checks, which all passed. It ended ``SIGNOFF FAIL`` with 23 checks passed,
+and the same figures for slack, clocks and electrical as the partial run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 010 (whole run)
+     - run 011 (whole run)
+   * - drc
+     - 43 markers in 99 windows
+     - no marker in the 99 of 494 windows that the deck ran on; the
+       check failed only on run 010's row in ``signoff/pending``, which
+       had nothing left under it and was removed
+   * - routing
+     - 3,374 markers, 1,271 shorts
+     - 125 markers in 7 rules (Short on M3 82 and M2 8, M3 spacing 21,
+       M2 end-of-line keep-out 9, M2 end-of-line 3, M2 spacing 1, V3 cut
+       spacing 1), 81 shorts, no open
+   * - lvs
+     - 258 shorts
+     - 6 shorts, two of them from ``VDD`` or ``VSS`` to signal and clock
+       nets, no open
+   * - IR drop at TT
+     - 1.20% (VSS)
+     - 1.27% (VSS, 8.9 mV), 1.06% (VDD, 7.4 mV)
+   * - power at TT
+     - 51.5 mW
+     - 53.2 mW, 10.2 mW of it in the clock network
+   * - latency on the final netlist (``gatesim``)
+     - 6 and 10 cycles
+     - 6 and 10 cycles
+
+``signoff/pending`` now holds what this run left open. The slack, clocks
+and electrical items:
 
 .. list-table::
    :header-rows: 1

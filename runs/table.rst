@@ -295,3 +295,39 @@ SS for setup and at FF for hold, areas in um2.
      -
      -
      - 65.1% final
+   * - 011
+     - same
+     - whole sign-off run (``make signoff``), SIGNOFF FAIL, 23 passed
+     - -0.879
+     - -369.7
+     - -0.095
+     -
+     - none in 99 of 494 windows; 125 routing markers
+     - 25,946 cells, 65.4%
+   * - 012
+     - run 011's route, repair stage with extraction in the same session (``E2``)
+     - repair stage, detailed route stopped at 40% of its first iteration
+     -
+     -
+     -
+     -
+     - 4,527,732 markers at 30%
+     -
+   * - 012
+     - same, extraction in a session of its own (``E3``)
+     - repair stage, detailed route stopped by a pin without access (DRT-1231) at 20%
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 012
+     - same, new cells padded (``E4``)
+     - repair stage, legalization failed on 226 cells
+     -
+     -
+     -
+     -
+     -
+     -

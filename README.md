@@ -15,21 +15,21 @@ on its east side. The NIC carries four copies.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| specific-source latency, match in the first row read | at most 6 cycles | 6 cycles on the RTL and on run 010's final netlist (`FIGURE specific_latency_cycles`, idle-block directed test, four starts each) | bench `latency`; sign-off `gatesim` of run 010 |
-| wildcard-source latency, match in the first row read | at most 10 cycles | 10 cycles on the RTL and on run 010's final netlist (`FIGURE wildcard_latency_cycles`) | bench `latency`; sign-off `gatesim` of run 010 |
+| specific-source latency, match in the first row read | at most 6 cycles | 6 cycles on the RTL and on run 011's final netlist (`FIGURE specific_latency_cycles`, idle-block directed test, four starts each) | bench `latency`; sign-off `gatesim` of run 011 |
+| wildcard-source latency, match in the first row read | at most 10 cycles | 10 cycles on the RTL and on run 011's final netlist (`FIGURE wildcard_latency_cycles`) | bench `latency`; sign-off `gatesim` of run 011 |
 | sustained throughput, 64 segments | 5.0 cycles a pair | 5.00 cycles a pair | bench `workload` |
-| `core_clk` at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, no negative slack | routed, sign-off's extraction, repair stage not run: WNS -0.879 ns, 3,145 of 56,908 endpoints, 370 ns in all (run 010: -0.650 ns, 1,526 endpoints); TT -0.521 ns, FF -0.307 ns | run 011, `signoff run --only slack,clocks,electrical` (SIGNOFF PARTIAL) |
-| hold at FF | no negative slack | routed, sign-off's extraction: -0.095 ns, 1,613 endpoints (-0.080 ns at SS); recovery now passes (run 010: -0.088 ns) | run 011, same run |
-| cell count | about 150,000 at 64 segments (ceiling 300,000) | 151,257 after synthesis and 167,594 placed (sign-off figures) | run 010 |
-| outline, fixed at RTL freeze | 1.4 to 1, 56% starting utilization | die 257.742 x 186.570 um (48,087 um2), core 249.102 x 177.930 um (1.40, 44,323 um2), 55.9% at the floorplan and 63.2% final | run 010, `make check-final` |
-| SLVT share | at most 28% of cells | 0.4% (720 of 167,602) | run 010, `make check-final` |
-| static IR drop | 3% per rail | 1.20% (8.4 mV), sign-off's drop figure at TT, on the workload's power with 1.5 mW a macro, fed at the 23 M9 pin shapes of each supply | run 010, sign-off `ir` |
+| `core_clk` at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, no negative slack | routed, sign-off's extraction, repair stage not run: WNS -0.879 ns, 3,145 of 56,908 endpoints, 370 ns in all (run 010: -0.650 ns, 1,526 endpoints); TT -0.521 ns, FF -0.307 ns | run 011, `make signoff` |
+| hold at FF | no negative slack | routed, sign-off's extraction: -0.095 ns, 1,613 endpoints (-0.090 ns at TT, -0.080 ns at SS); recovery passes (run 010: -0.088 ns) | run 011, `make signoff` |
+| cell count | about 150,000 at 64 segments (ceiling 300,000) | 151,257 after synthesis and 175,449 placed (sign-off figures) | run 011 |
+| outline, fixed at RTL freeze | 1.4 to 1, 56% starting utilization | die 257.742 x 186.570 um (48,087 um2), core 249.102 x 177.930 um (1.40, 44,323 um2), 55.9% at the floorplan and 65.1% final | run 011, `make check-final` |
+| SLVT share | at most 28% of cells | 0.6% (1,137 of 175,457) | run 011, `make check-final` |
+| static IR drop | 3% per rail | VSS 1.27% (8.9 mV), VDD 1.06% (7.4 mV), sign-off's drop figure at TT, on the workload's power with 1.5 mW a macro, fed at the 23 M9 pin shapes of each supply | run 011, sign-off `ir` |
 | line and branch coverage, all bench runs together | at least 90% each | lines 100% (744 of 744), branches 99.7% (300 of 301). The one arm not reached is the saturation of the error counters at 0xFFFF, which needs 65,536 counted events, more than the 40 s of bench time allow. Two arms that no input reaches are excluded, with their reasons, in the sign-off configuration. | `signoff run signoff/villena_tmu.toml --only coverage -j 4` at commit efe91bc |
 | bench run time, twelve runs together | under 40 s | 32.2 s, and 38.3 s in an earlier run of the same sources on a busier machine | `signoff run signoff/villena_tmu.toml --only bench -j 4` at commit efe91bc |
-| routing | no overflow, routed clean | global route with 271 overflowed edges after 15 iterations at per-layer reserves; detailed route left 131 markers after thirteen iterations (3,462 after nine in run 010), 102 of them against the supply stacks in the summary array | `runs/011-layer-reserves-and-leaf-clocks.rst` |
+| routing | no overflow, routed clean | global route with 271 overflowed edges after 15 iterations at per-layer reserves; detailed route left 131 markers after thirteen iterations (3,462 after nine in run 010). Sign-off's routing check reads 125 markers and 81 shorts, no open, and its LVS 6 shorts, two of them with a supply. Its DRC deck found no marker in the 99 of 494 windows that it ran on. | run 011, `make signoff` |
 | clock tree | clock-pin slew at most 60 ps at TT (sign-off's bar for ASAP7) | `core_clk` at SS: insertion 542 to 771 ps, skew 229 ps; worst register clock-pin slew 79.9 ps at TT, 61 of 27,617 pins over (415 ps and 1,011 pins in run 010), port register skew 59.0 ps against 58.8 at SS; `ring_clk` at SS 187 to 217 ps, skew 30 ps (`make clock-report`) | run 011 |
-| power on the workload | | 51.5 mW at TT, 31.4 mW of it in the macros and 8.6 mW in the clock network | run 010, sign-off `power` |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 22 checks passed; routing, drc, lvs, slack, clocks and electrical are open, with their rows in `signoff/pending` | run 010 |
+| power on the workload | | 53.2 mW at TT, 31.4 mW of it in the macros and 10.2 mW in the clock network | run 011, sign-off `power` |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed. The drc check failed only on run 010's pending row, under which nothing failed any more, so the row was removed. Routing, lvs, slack, clocks and electrical are open, with their rows in `signoff/pending` | run 011, `make signoff` at commit 15aa8f3 |
 
 The planned size is about 150,000 cells at 64 segments, three times the
 first estimate of 50,000. The per-slot arrival stamps that exact wildcard
@@ -108,23 +108,25 @@ and the coverage check.
 
 Run 009 took the frozen RTL through `make signoff` to a routed GDS and the
 whole sign-off run, in both modes at SS, TT and FF, and run 010 did the same
-from the clock tree on. The last whole sign-off run, run 010's, ended
-SIGNOFF OPEN with 22 checks passed, and its open items stand in
-`signoff/pending`. The block is not signed off.
-
-Run 011 placed the design again with per-layer routing reserves that the
-placer reads too, a leaf clock buffer below every flop clock net, and the
-resets' input delay at their clock's source edge
+from the clock tree on. Run 011 placed the design again with per-layer
+routing reserves that the placer reads too, a leaf clock buffer below every
+flop clock net, and the resets' input delay at their clock's source edge
 (`runs/011-layer-reserves-and-leaf-clocks.rst`). Its detailed route left 131
-markers after thirteen iterations, against 3,462 in run 010. Setup on the
-finish stage's extraction is -0.879 ns (run 010: -0.650 ns) and hold
--0.095 ns, with 11,072 slew misses, nearly all on nets that the route made
-longer than the placement's estimate. The repair on the routed parasitics
-(`make eco`), now in the chain, is for those, but it was not run in run 011:
-its detailed route starts with a full first iteration over the routed
-layout, which on run 010's route reached 20% in 20 minutes on eight threads
-at 45 GB. Run 011's final layout was built with the route standing in for
-the repair stage's output, and no whole sign-off run was made on it.
+markers after thirteen iterations, against 3,462 in run 010, and sign-off's
+DRC deck found no marker in the 99 of the die's 494 windows that it ran on.
+
+The last whole sign-off run, run 011's, ended SIGNOFF FAIL with 23 checks
+passed. The one failure was run 010's pending DRC row, which no longer had
+anything under it and has been removed. What it left open stands in
+`signoff/pending`: 125 routing markers and 6 shorts in LVS, setup -0.879 ns
+and hold -0.095 ns, 11,071 slew misses on nets that the route made longer
+than the placement's estimate, 61 clock pins over the 60 ps slew bar, and
+one port register 0.2 ps over its skew bar. The block is not signed off.
+
+The repair stage on the routed parasitics (`make eco`) is meant for the
+timing and slew misses. In run 011 it was not run, and the final layout was
+built with the route standing in for its output. Its first tries on run
+011's route are in `runs/012-repair-on-the-route.rst`.
 
 Two mutants of the control draw survive the bench. By the reasoning below,
 which is not a proof, neither changes any port in any cycle. With the bank 0
