@@ -14,10 +14,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $place_dont_use
 unset_dont_use $fast_cells
 
-# routed parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/${stage}_routed.spef
+# routed parasitics, extracted in a session of their own
 foreach corner [dict keys $view_corners] {
   read_spef -corner $corner $out/${stage}_routed.spef
 }
