@@ -68,24 +68,8 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin {*}$eco_setup_limits {*}$eco_moves
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$eco_moves
 
-# Unchanged cells are locked while the new and resized ones are legalized, and released after.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set_placement_padding -global -left 0 -right 0
-detailed_placement -max_displacement $legalize_displacement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Every net on a new, moved or resized cell is routed again, except where a cell only changed threshold voltage:
-# the flavours of a cell share their pin shapes, which is checked here master against master.
+# The flavours of a cell share their pin shapes, so a cell that only changed threshold voltage keeps its place
+# and its wiring. This is checked master against master.
 proc pin_shapes {master_name} {
   set master [[ord::get_db] findMaster $master_name]
   set shapes [list [$master getWidth] [$master getHeight]]
@@ -98,7 +82,34 @@ proc pin_shapes {master_name} {
   }
   return [lsort $shapes]
 }
-set same_pins [dict create]
+set pin_match [dict create]
+proc same_pins {old new} {
+  global pin_match
+  if {$old eq $new} { return 1 }
+  if {![dict exists $pin_match [list $old $new]]} {
+    dict set pin_match [list $old $new] [expr {[pin_shapes $old] eq [pin_shapes $new]}]
+  }
+  return [dict get $pin_match [list $old $new]]
+}
+
+# Unchanged cells are locked while the new and resized ones are legalized, and released after. The placement's
+# padding keeps a new cell from abutting an old one and taking the access to its pins.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $before $name] && [same_pins [lindex [dict get $before $name] 0] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left $place_padding -right $place_padding
+detailed_placement -max_displacement $legalize_displacement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# every net on a new, moved or resized cell is routed again
 set changed_cells 0
 set flavour_only 0
 set changed_nets [dict create]
@@ -109,11 +120,7 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[dict exists $before $name] && [lrange [dict get $before $name] 1 end] eq [lrange $now 1 end]} {
-    set pair [list [lindex [dict get $before $name] 0] [lindex $now 0]]
-    if {![dict exists $same_pins $pair]} {
-      dict set same_pins $pair [expr {[pin_shapes [lindex $pair 0]] eq [pin_shapes [lindex $pair 1]]}]
-    }
-    if {[dict get $same_pins $pair]} {
+    if {[same_pins [lindex [dict get $before $name] 0] [lindex $now 0]]} {
       incr flavour_only
       continue
     }
@@ -139,8 +146,13 @@ utl::info FLW 100 "$changed_cells cells added, resized or moved; [dict size $cha
 # one that its length calls for.
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
-set margin [expr {int($eco_guide_margin * $dbu)}]
-foreach net [dict values $changed_nets] {
+proc reroute {net} {
+  global tech dbu eco_guide_margin eco_long_net signal_top_layer eco_short_net_top_layer
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  set margin [expr {int($eco_guide_margin * $dbu)}]
   set xs {}
   set ys {}
   foreach pin [concat [$net getITerms] [$net getBTerms]] {
@@ -161,10 +173,28 @@ foreach net [dict values $changed_nets] {
     if {[$layer getName] eq $top} break
   }
 }
+foreach net [dict values $changed_nets] {
+  reroute $net
+}
 
 write_db $out/${stage}_repaired.odb
 
-detailed_route -output_drc $out/reports/${stage}_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
+# The router stops at the first pin that it finds without an access point (DRT-1231), even on a net that was not
+# touched. That net is then routed again too, and the route restarts.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $out/reports/${stage}_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  if {$attempt >= $eco_route_attempts || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {
+    utl::error FLW 102 "detailed route failed: $message"
+  }
+  set pin_name [string map {\\ {}} $pin_name]
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { utl::error FLW 103 "no net on $pin_name" }
+  utl::warn FLW 104 "$pin_name has no access point, so [[$iterm getNet] getName] is routed again"
+  reroute [$iterm getNet]
+}
 check_antennas -report_file $out/reports/${stage}_antennas.txt
 check_placement -verbose
 global_connect
