@@ -93,18 +93,30 @@ proc same_pins {old new} {
 }
 
 # Unchanged cells are locked while the new and resized ones are legalized, and released after. The placement's
-# padding keeps a new cell from abutting an old one and taking the access to its pins.
+# padding on the new cells keeps them from abutting old ones and taking the access to their pins.
 set locked {}
+set padded {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   if {[dict exists $before $name] && [same_pins [lindex [dict get $before $name] 0] [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } else {
+    lappend padded $inst
   }
 }
-set_placement_padding -global -left $place_padding -right $place_padding
-detailed_placement -max_displacement $legalize_displacement
+set_placement_padding -global -left 0 -right 0
+foreach inst $padded {
+  dpl::set_padding_inst $inst $place_padding $place_padding
+}
+if {[catch {detailed_placement -max_displacement $legalize_displacement}]} {
+  utl::warn FLW 105 "the new and resized cells did not fit with padding, so they are legalized without it"
+  foreach inst $padded {
+    dpl::set_padding_inst $inst 0 0
+  }
+  detailed_placement -max_displacement $legalize_displacement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
