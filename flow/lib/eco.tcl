@@ -145,68 +145,14 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach net [dict values $changed_nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
 utl::info FLW 100 "$changed_cells cells added, resized or moved; [dict size $changed_nets] nets to route again; $flavour_only cells changed threshold voltage only, their wiring kept"
 
-# The global router would count every routed wire as a blockage and search the whole grid again, so each
-# rerouted net gets its guides here instead: the box of its pins, widened by a margin, on the layers up to the
-# one that its length calls for.
-set tech [[ord::get_db] getTech]
-set dbu [$block getDbUnitsPerMicron]
-proc reroute {net} {
-  global tech dbu eco_guide_margin eco_long_net signal_top_layer eco_short_net_top_layer
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  set margin [expr {int($eco_guide_margin * $dbu)}]
-  set xs {}
-  set ys {}
-  foreach pin [concat [$net getITerms] [$net getBTerms]] {
-    set pin_box [$pin getBBox]
-    lappend xs [$pin_box xMin] [$pin_box xMax]
-    lappend ys [$pin_box yMin] [$pin_box yMax]
-  }
-  set x_low [expr {[tcl::mathfunc::min {*}$xs] - $margin}]
-  set y_low [expr {[tcl::mathfunc::min {*}$ys] - $margin}]
-  set x_high [expr {[tcl::mathfunc::max {*}$xs] + $margin}]
-  set y_high [expr {[tcl::mathfunc::max {*}$ys] + $margin}]
-  set length [expr {double($x_high - $x_low + $y_high - $y_low) / $dbu}]
-  set top [expr {$length > $eco_long_net ? $signal_top_layer : $eco_short_net_top_layer}]
-  $net clearGuides
-  foreach layer [$tech getLayers] {
-    if {[$layer getType] ne "ROUTING"} continue
-    odb::dbGuide_create $net $layer $layer [odb::new_Rect $x_low $y_low $x_high $y_high] 0
-    if {[$layer getName] eq $top} break
-  }
-}
+source $::env(FLOW_DIR)/lib/eco_route.tcl
 foreach net [dict values $changed_nets] {
   reroute $net
 }
-
 write_db $out/${stage}_repaired.odb
-
-# The router stops at the first pin that it finds without an access point (DRT-1231), even on a net that was not
-# touched. That net is then routed again too, and the route restarts.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $out/reports/${stage}_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} break
-  if {$attempt >= $eco_route_attempts || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {
-    utl::error FLW 102 "detailed route failed: $message"
-  }
-  set pin_name [string map {\\ {}} $pin_name]
-  set iterm [$block findITerm $pin_name]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { utl::error FLW 103 "no net on $pin_name" }
-  utl::warn FLW 104 "$pin_name has no access point, so [[$iterm getNet] getName] is routed again"
-  reroute [$iterm getNet]
-}
+route_repaired
 check_antennas -report_file $out/reports/${stage}_antennas.txt
 check_placement -verbose
 global_connect

@@ -6,6 +6,7 @@ set eco_setup_limits {-repair_tns 100 -max_passes 20 -skip_last_gasp}
 set eco_moves {-skip_buffer_removal -skip_gate_cloning -skip_pin_swap}
 set eco_route_iterations 8
 set eco_route_attempts 4
+set eco_access_margin 1.0
 # Guides of the rerouted nets: the box of the pins widened by a gcell or two, up to M4 for a net shorter than
 # 60 um and to the top signal layer for a longer one.
 set eco_guide_margin 1.2
