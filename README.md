@@ -24,7 +24,7 @@ on its east side. The NIC carries four copies.
 | outline, fixed at RTL freeze | 1.4 to 1, 56% starting utilization | die 257.742 x 186.570 um (48,087 um2), core 249.102 x 177.930 um (1.40, 44,323 um2), 55.9% at the floorplan and 65.1% final | run 011, `make check-final` |
 | SLVT share | at most 28% of cells | 0.6% (1,137 of 175,457) | run 011, `make check-final` |
 | static IR drop | 3% per rail | VSS 1.27% (8.9 mV), VDD 1.06% (7.4 mV), sign-off's drop figure at TT, on the workload's power with 1.5 mW a macro, fed at the 23 M9 pin shapes of each supply | run 011, sign-off `ir` |
-| line and branch coverage, all bench runs together | at least 90% each | lines 100% (744 of 744), branches 99.7% (300 of 301). The one arm not reached is the saturation of the error counters at 0xFFFF, which needs 65,536 counted events, more than the 40 s of bench time allow. Two arms that no input reaches are excluded, with their reasons, in the sign-off configuration. | `signoff run signoff/villena_tmu.toml --only coverage -j 4` at commit efe91bc |
+| line and branch coverage, all bench runs together | at least 90% each | lines 100% (913 of 913), branches 99.7% (359 of 360). The one arm not reached is the saturation of the error counters at 0xFFFF, which needs 65,536 counted events, more than the 40 s of bench time allow. Two points that no input reaches are excluded, with their reasons, in the sign-off configuration. | run 011, `make signoff` |
 | bench run time, twelve runs together | under 40 s | 32.2 s, and 38.3 s in an earlier run of the same sources on a busier machine | `signoff run signoff/villena_tmu.toml --only bench -j 4` at commit efe91bc |
 | routing | no overflow, routed clean | global route with 271 overflowed edges after 15 iterations at per-layer reserves; detailed route left 131 markers after thirteen iterations (3,462 after nine in run 010). Sign-off's routing check reads 125 markers and 81 shorts, no open, and its LVS 6 shorts, two of them with a supply. Its DRC deck found no marker in the 99 of 494 windows that it ran on. | run 011, `make signoff` |
 | clock tree | clock-pin slew at most 60 ps at TT (sign-off's bar for ASAP7) | `core_clk` at SS: insertion 542 to 771 ps, skew 229 ps; worst register clock-pin slew 79.9 ps at TT, 61 of 27,617 pins over (415 ps and 1,011 pins in run 010), port register skew 59.0 ps against 58.8 at SS; `ring_clk` at SS 187 to 217 ps, skew 30 ps (`make clock-report`) | run 011 |
@@ -89,6 +89,19 @@ sign-off run's `rebuilt` check holds it equal to the one just built.
 power for the team that places the block. The views carry the layout as it
 stands, which is not signed off.
 
+From run 011's final database the views took about 9 minutes on eight
+threads: 1 minute 19 seconds for the abstract, netlist, SDC and pin order,
+and 7 minutes 16 seconds for the three timing models one after another, the
+IR report and links taking seconds. `make handoff-open` then read them in
+5 minutes 50 seconds. Each session found the outline of 257.742 x
+186.570 um with 350 signal pins and the supply pins on M9, linked the
+netlist against the platform and the timing model, and read the SPEF. The
+worst setup slack that a user of the netlist and SPEF reads equals sign-off's
+at each corner (-0.879 ns at SS, -0.521 ns at TT, -0.307 ns at FF). These
+steps were run one by one, not through `make handoff`, because make would
+have run the repair stage first, whose scripts had changed since run 011's
+layout was built.
+
 ## Documents
 
 - `doc/plan.rst`: the block plan, with pipelines, ordering rules, clocking and the floorplan.
@@ -96,6 +109,7 @@ stands, which is not signed off.
 - `doc/design_review.rst`: the review findings, the changes to the plan, and the tests that cover them.
 - `doc/models.rst`: the Murphi ordering models.
 - `doc/integration.rst`: the hand-off views and what the parent must provide and may assume.
+- `doc/release-1.0.rst`: the release notes of 1.0, with its sign-off verdict and every open miss.
 - `runs/`: the runs table and the records of the runs that decided something.
 
 ## Status
