@@ -100,6 +100,19 @@ antenna rules, and the block is one level). The DRC deck found no marker in
 the 99 of the die's 494 windows that it ran on, and the other windows were
 not checked.
 
+Hand-off views
+--------------
+
+``make handoff`` built the views from run 011's final database in 8 minutes
+17 seconds on eight threads, and ``make handoff-open`` read them back in a
+fresh OpenROAD session for each corner with only the platform's LEF and
+Liberty, in 6 minutes 45 seconds. Each session read the abstract (257.742 x
+186.570 um, 350 signal pins, supply pins on M9), the timing model of its
+corner and the netlist linked against them with the ``func`` SDC and the
+SPEF. The worst setup slack read there equals sign-off's: -0.879 ns at SS,
+-0.521 ns at TT and -0.307 ns at FF. The timing models' arcs were not
+compared with the flat netlist's.
+
 Latency
 -------
 

@@ -89,18 +89,20 @@ sign-off run's `rebuilt` check holds it equal to the one just built.
 power for the team that places the block. The views carry the layout as it
 stands, which is not signed off.
 
-From run 011's final database the views took about 9 minutes on eight
-threads: 1 minute 19 seconds for the abstract, netlist, SDC and pin order,
-and 7 minutes 16 seconds for the three timing models one after another, the
-IR report and links taking seconds. `make handoff-open` then read them in
-5 minutes 50 seconds. Each session found the outline of 257.742 x
-186.570 um with 350 signal pins and the supply pins on M9, linked the
-netlist against the platform and the timing model, and read the SPEF. The
-worst setup slack that a user of the netlist and SPEF reads equals sign-off's
-at each corner (-0.879 ns at SS, -0.521 ns at TT, -0.307 ns at FF). These
-steps were run one by one, not through `make handoff`, because make would
-have run the repair stage first, whose scripts had changed since run 011's
-layout was built.
+`make handoff` built the views from run 011's final database in 8 minutes
+17 seconds on eight threads, beside a detailed route of another layout: the
+abstract, netlist, SDC and pin order first, then the SS, TT and FF timing
+models one after another. The pin order came out equal to the committed one.
+`make handoff-open` then read them in 6 minutes 45 seconds. Each session
+found the outline of 257.742 x 186.570 um with 350 signal pins and the supply
+pins on M9, linked the netlist against the platform and the timing model,
+and read the SPEF. The worst setup slack that a user of the netlist and SPEF
+reads equals sign-off's at each corner (-0.879 ns at SS, -0.521 ns at TT,
+-0.307 ns at FF). Before these two runs the repair stage's output was
+marked up to date with `make -t`, because its scripts had changed since
+run 011's layout was built with the route standing in for it
+(`build/villena_tmu/5_3_eco.txt` says so), and make would otherwise have run
+the stage first.
 
 ## Documents
 
