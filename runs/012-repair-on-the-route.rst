@@ -2,10 +2,11 @@
 =========================================
 
 Run 012 is the repair stage (``make eco``) on run 011's ``5_2_route.odb``,
-followed by the finish stage and the whole sign-off run. Two changes went
-into the stage first. Clock buffers and gates whose register clock pins
-slew over 75 ps at SS are sized up, and a cell that only changed its
-threshold voltage keeps the wiring of its nets.
+tried five times in scratch folders (``E2`` to ``E6``) on eight threads,
+except ``E2`` on 14. Two changes went into the stage first. Clock buffers
+and gates whose register clock pins slew over 75 ps at SS are sized up, and
+a cell that only changed its threshold voltage keeps the wiring of its
+nets.
 
 Clock drivers and threshold voltage
 -----------------------------------
@@ -107,12 +108,61 @@ The third try (``E4``) put the padding on every cell, and 226 cells could not
 be legalized in the full rows. The padding is now on the new and resized
 cells only, and where they do not all fit the stage legalizes them without
 it. In the fourth try (``E5``) 41 cells did not fit with the padding, so the
-stage fell back to legalizing without it, and 10,162 cells were changed and
+stage fell back to legalizing without it. 10,162 cells were changed and
 18,043 nets were to be routed again, with 1,175 flavour swaps keeping their
-wiring. Its route was still running when this record was written.
+wiring. Its route stopped at the same pin as ``E3`` after 10% of the first
+iteration, and routing that pin's own net again would have met the same
+fault, since the router is deterministic. It was stopped by hand.
+
+The stage now routes again every signal net of the cells within 1 um of the
+pin's cell, and restarts. ``E6`` ran that route from ``E5``'s repaired
+database with a trial script (``build/trial/E6/route_only.tcl``, not
+committed), which handles the first pin up front as the stage's retry would
+and then calls the committed route procedure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - pin without access
+     - nets routed again around it
+     - first iteration reached
+     - markers
+   * - 1 (``E5``)
+     - ``u_summary/gen_segment[63].gen_slot[10].stamp[11]_reg/SE``
+     - 93
+     - 10%, after 7 min 35 s
+     -
+   * - 2
+     - ``u_min_tree/stage1[15]_reg/SE``
+     - 128
+     - 50%, after 33 min
+     - 139,745 at 30%
+   * - 3
+     -
+     -
+     - 40%, after 30 min, stopped by hand
+     - 139,399 more at 30%
+
+Both pins are scan-enable inputs of flops that the repairs did not touch.
+The retry works, but each costs half an hour or more, and the marker count
+is the real limit. After 30% of the first iteration the incremental route
+held about 140,000 markers, five times a first route's 26,951 at the same
+point (run 011), because the 18,043 rerouted nets, a tenth of all, must find
+room among wiring that the router may not move until its fourth iteration.
+A route of this kind would take longer than a first route, so the stage is
+bounded only in the sense that it ends, and was not finished in this
+session. The final layout and the sign-off run therefore stay those of run
+011.
 
 Not done
 --------
+
+No try finished its route, so the repair stage has no before-and-after
+figures on a routed layout, and run 012 has no final layout. The two ways
+on are a much smaller change set, or a route of the repaired layout from the
+global route's guides with every wire removed, which costs a first route
+(3 hours 5 minutes in run 011).
 
 The stage's change set is large (about 10,000 cells), because the repairs
 before routing work on the placement's estimate (finding 3 of the closure

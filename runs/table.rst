@@ -331,3 +331,21 @@ SS for setup and at FF for hold, areas in um2.
      -
      -
      -
+   * - 012
+     - same, padding on the new cells only, fallback without it (``E5``)
+     - repair stage, detailed route stopped by the same pin at 10%
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 012
+     - same, cells around a pin without access routed again (``E6``)
+     - detailed route of ``E5``'s repair, retried once, stopped at 40% of the third attempt
+     -
+     -
+     -
+     -
+     - about 140,000 markers at 30% of the first iteration
+     -

@@ -141,8 +141,12 @@ one port register 0.2 ps over its skew bar. The block is not signed off.
 
 The repair stage on the routed parasitics (`make eco`) is meant for the
 timing and slew misses. In run 011 it was not run, and the final layout was
-built with the route standing in for its output. Its first tries on run
-011's route are in `runs/012-repair-on-the-route.rst`.
+built with the route standing in for its output. Five tries on run 011's
+route are in `runs/012-repair-on-the-route.rst`. They found and fixed a
+fault that had spoiled every earlier try (the extraction rewrote the routed
+wires of the database that the stage then wrote), but none finished its
+detailed route: the 18,000 rerouted nets met about 140,000 markers in the
+first 30% of the router's first iteration, five times a first route's.
 
 Two mutants of the control draw survive the bench. By the reasoning below,
 which is not a proof, neither changes any port in any cycle. With the bank 0
