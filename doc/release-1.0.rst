@@ -48,8 +48,7 @@ both modes (``func``, ``shift``) at SS, TT and FF, and the project's own
 checks beside it (four-state reset, scan shift, broken-chain test,
 ``check-final`` and the clock report), which all passed. The verdict was
 ``SIGNOFF FAIL``. Its one failure was a pending row of run 010 for the DRC
-check, under which nothing failed any more, so the row was removed and a new
-run with the same layout would read ``SIGNOFF OPEN``. ``signoff run
+check, under which nothing failed any more, so the row was removed. ``signoff run
 signoff/villena_tmu.toml --release`` was not run, because the release bars
 admit no open item.
 
@@ -117,8 +116,11 @@ Latency
 -------
 
 The idle-block directed test reports the latency of each lookup class with
-the match in the first row read. Both figures come from the sign-off run of
-run 011, on the RTL and on the final netlist:
+the match in the first row read. The figures below come from the sign-off
+run of run 011 and again from ``signoff run signoff/villena_tmu.toml --only
+bench,gatesim`` at commit 3f4e27c, whose RTL, bench and final netlist are
+those of this release. Both runs read the same figures, on the RTL and on
+the final netlist (four starts each):
 
 .. list-table::
    :header-rows: 1

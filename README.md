@@ -15,8 +15,8 @@ on its east side. The NIC carries four copies.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| specific-source latency, match in the first row read | at most 6 cycles | 6 cycles on the RTL and on run 011's final netlist (`FIGURE specific_latency_cycles`, idle-block directed test, four starts each) | bench `latency`; sign-off `gatesim` of run 011 |
-| wildcard-source latency, match in the first row read | at most 10 cycles | 10 cycles on the RTL and on run 011's final netlist (`FIGURE wildcard_latency_cycles`) | bench `latency`; sign-off `gatesim` of run 011 |
+| specific-source latency, match in the first row read | at most 6 cycles | 6 cycles on the RTL and on run 011's final netlist (`FIGURE specific_latency_cycles`, idle-block directed test, four starts each) | bench `latency` and sign-off `gatesim` in run 011's `make signoff`, and again at commit 3f4e27c (`signoff run --only bench,gatesim`) |
+| wildcard-source latency, match in the first row read | at most 10 cycles | 10 cycles on the RTL and on run 011's final netlist (`FIGURE wildcard_latency_cycles`) | same runs |
 | sustained throughput, 64 segments | 5.0 cycles a pair | 5.00 cycles a pair | bench `workload` |
 | `core_clk` at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, no negative slack | routed, sign-off's extraction, repair stage not run: WNS -0.879 ns, 3,145 of 56,908 endpoints, 370 ns in all (run 010: -0.650 ns, 1,526 endpoints); TT -0.521 ns, FF -0.307 ns | run 011, `make signoff` |
 | hold at FF | no negative slack | routed, sign-off's extraction: -0.095 ns, 1,613 endpoints (-0.090 ns at TT, -0.080 ns at SS); recovery passes (run 010: -0.088 ns) | run 011, `make signoff` |
