@@ -170,3 +170,43 @@ work), and that was not worked on. Setup after the repairs reads -246 ps on
 the stage's own timing, with the rebuffering of several long nets failing
 (``RSZ-0075`` on ``u_summary/_106352_`` and ``u_scoreboard/_5989_`` among
 others), so even a clean route would leave setup open.
+
+A probe of run 011's final layout looked at where the routed slew misses
+come from (one OpenROAD session with the finish stage's extraction at SS, a
+script in ``build/probe/estimate``, not committed). It counted 9,875 input
+pins over 320 ps, on 1,902 nets (sign-off counts 11,071 pins, outputs
+included). By driver and fanout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - driver
+     - loads
+     - nets
+   * - ``BUFx2``
+     - 10
+     - 780
+   * - ``SDFHx1``
+     - 2
+     - 217
+   * - ``INVx1``
+     - 3
+     - 96
+   * - ``OR3x1``
+     - 1
+     - 65
+   * - ``INVx1``
+     - 4
+     - 59
+   * - others
+     -
+     - 685
+
+Two in five are ``BUFx2`` buffers with exactly ten loads, the shape of the
+fanout trees that ABC's ``buffer -c`` step builds in synthesis
+(``flow/lib/abc.script``), which the repairs before routing keep because the
+placement's estimate finds them fast enough. Removing those trees before
+placement, so that the placement-aware repairs buffer the nets again, or
+building them with fewer loads a buffer, is the first thing to try for
+finding 3. It changes the netlist, so it needs a new pass from synthesis.
+
