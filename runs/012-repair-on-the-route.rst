@@ -202,10 +202,11 @@ included). By driver and fanout:
      -
      - 685
 
-Two in five are ``BUFx2`` buffers with exactly ten loads, the shape of the
-fanout trees that ABC's ``buffer -c`` step builds in synthesis
-(``flow/lib/abc.script``), which the repairs before routing keep because the
-placement's estimate finds them fast enough. Removing those trees before
+Two in five are ``BUFx2`` buffers with exactly ten loads. They look like
+the fanout trees of ABC's ``buffer -c`` step in synthesis
+(``flow/lib/abc.script``), though where they were made was not traced, and
+the repairs before routing kept them because the placement's estimate found
+them fast enough. Removing those trees before
 placement, so that the placement-aware repairs buffer the nets again, or
 building them with fewer loads a buffer, is the first thing to try for
 finding 3. It changes the netlist, so it needs a new pass from synthesis.
