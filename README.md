@@ -13,6 +13,10 @@ on its east side. The NIC carries four copies.
 
 ## Targets and results
 
+The block is not signed off. Rows that name run 011's `make signoff` come
+from the whole sign-off run at commit 15aa8f3 on run 011's final layout,
+which is the layout of release 1.0 (`doc/release-1.0.rst`).
+
 | target | specification | measured | run |
 |---|---|---|---|
 | specific-source latency, match in the first row read | at most 6 cycles | 6 cycles on the RTL and on run 011's final netlist (`FIGURE specific_latency_cycles`, idle-block directed test, four starts each) | bench `latency` and sign-off `gatesim` in run 011's `make signoff`, and again at commit 3f4e27c (`signoff run --only bench,gatesim`) |
