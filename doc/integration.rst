@@ -10,7 +10,7 @@ registers are described in the Villena-TMU interface document, and the
 construction of the block in the Villena-TMU block plan.
 
 The block is not signed off. The latest whole sign-off run, run 011's,
-ended SIGNOFF FAIL with 23 checks passed, and the items that it left open
+ended SIGNOFF OPEN with 24 checks passed, and the items that it left open
 (routing, LVS, setup and hold, slew, clock slew and port register skew) are
 listed in ``signoff/pending`` and in the release notes. The figures in this
 document are those of run 011 unless a run is named.

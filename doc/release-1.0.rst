@@ -2,7 +2,7 @@ Villena-TMU release 1.0
 =======================
 
 Release 1.0 of ``villena_tmu`` is not signed off. Its last whole sign-off
-run ended ``SIGNOFF FAIL`` with 23 checks passed, and the items that it left
+run ended ``SIGNOFF OPEN`` with 24 checks passed, and the items that it left
 open are listed below and in ``signoff/pending``. The release gives chip
 integration a complete set of views of the layout as it stands, so that
 floorplanning, pin planning and power planning of the NIC can go on while the
@@ -27,7 +27,8 @@ Contents
        the committed flow from the frozen RTL, without the repair stage on
        the routed parasitics
    * - sign-off run
-     - ``make signoff`` of run 011, at commit 15aa8f3
+     - ``make signoff`` of run 011, at commit 15aa8f3 and again at commit
+       c17f474
    * - hand-off views
      - ``make handoff`` from run 011's final database, described in the
        Villena-TMU integration notes
@@ -46,9 +47,12 @@ Sign-off
 ``make signoff`` ran the whole sign-off command on run 011's final layout in
 both modes (``func``, ``shift``) at SS, TT and FF, and the project's own
 checks beside it (four-state reset, scan shift, broken-chain test,
-``check-final`` and the clock report), which all passed. The verdict was
-``SIGNOFF FAIL``. Its one failure was a pending row of run 010 for the DRC
-check, under which nothing failed any more, so the row was removed. ``signoff run
+``check-final`` and the clock report), which all passed. The first run, at
+commit 15aa8f3, read ``SIGNOFF FAIL``. Its one failure was a pending row of
+run 010 for the DRC check, under which nothing failed any more, so the row
+was removed. The second, at commit c17f474 on the same layout, took 1 hour
+47 minutes and read ``SIGNOFF OPEN`` with 24 checks passed and the same
+figures. ``signoff run
 signoff/villena_tmu.toml --release`` was not run, because the release bars
 admit no open item.
 
@@ -91,7 +95,7 @@ Open misses
      - leaf buffers (``BUFx4``) too weak for their groups of up to 16 flops
        after legalization; the leaf level added insertion unevenly
 
-The checks that passed are lock, design, bench, coverage, mutants, gatesim,
+The checks that passed are lock, drc, design, bench, coverage, mutants, gatesim,
 size, equiv, rtl, structure, crossings, placement, macros, grid, power, ir,
 corners, parasitics, sdc, constrained, exceptions, rebuilt and goals. Frozen,
 antenna, levels, faults and record had nothing to judge (the kit has no

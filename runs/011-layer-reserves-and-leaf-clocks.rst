@@ -463,8 +463,10 @@ and the same figures for slack, clocks and electrical as the partial run:
      - 6 and 10 cycles
      - 6 and 10 cycles
 
-``signoff/pending`` now holds what this run left open. The slack, clocks
-and electrical items:
+``signoff/pending`` now holds what this run left open. A second whole run
+(``make signoff`` at commit c17f474, 1 hour 47 minutes, after a first try
+that ran out of disk) read ``SIGNOFF OPEN`` with 24 checks passed and the
+same figures. The slack, clocks and electrical items:
 
 .. list-table::
    :header-rows: 1

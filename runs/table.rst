@@ -349,3 +349,12 @@ SS for setup and at FF for hold, areas in um2.
      -
      - about 140,000 markers at 30% of the first iteration
      -
+   * - 011
+     - same
+     - whole sign-off run again (``make signoff`` at commit c17f474), SIGNOFF OPEN, 24 passed
+     - -0.879
+     - -369.7
+     - -0.095
+     -
+     - none in 99 of 494 windows; 125 routing markers
+     - 25,946 cells, 65.4%

@@ -15,7 +15,8 @@ on its east side. The NIC carries four copies.
 
 The block is not signed off. Rows that name run 011's `make signoff` come
 from the whole sign-off run at commit 15aa8f3 on run 011's final layout,
-which is the layout of release 1.0 (`doc/release-1.0.rst`).
+which is the layout of release 1.0 (`doc/release-1.0.rst`). A second whole
+run on the same layout at commit c17f474 read the same figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -33,7 +34,7 @@ which is the layout of release 1.0 (`doc/release-1.0.rst`).
 | routing | no overflow, routed clean | global route with 271 overflowed edges after 15 iterations at per-layer reserves; detailed route left 131 markers after thirteen iterations (3,462 after nine in run 010). Sign-off's routing check reads 125 markers and 81 shorts, no open, and its LVS 6 shorts, two of them with a supply. Its DRC deck found no marker in the 99 of 494 windows that it ran on. | run 011, `make signoff` |
 | clock tree | clock-pin slew at most 60 ps at TT (sign-off's bar for ASAP7) | `core_clk` at SS: insertion 542 to 771 ps, skew 229 ps; worst register clock-pin slew 79.9 ps at TT, 61 of 27,617 pins over (415 ps and 1,011 pins in run 010), port register skew 59.0 ps against 58.8 at SS; `ring_clk` at SS 187 to 217 ps, skew 30 ps (`make clock-report`) | run 011 |
 | power on the workload | | 53.2 mW at TT, 31.4 mW of it in the macros and 10.2 mW in the clock network | run 011, sign-off `power` |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed. The drc check failed only on run 010's pending row, under which nothing failed any more, so the row was removed. Routing, lvs, slack, clocks and electrical are open, with their rows in `signoff/pending` | run 011, `make signoff` at commit 15aa8f3 |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 24 checks passed; routing, lvs, slack, clocks and electrical are open, with their rows in `signoff/pending`. The first run (commit 15aa8f3) read SIGNOFF FAIL only on run 010's DRC row, under which nothing failed any more, and the row was removed. | run 011, `make signoff` at commit c17f474 |
 
 The planned size is about 150,000 cells at 64 segments, three times the
 first estimate of 50,000. The per-slot arrival stamps that exact wildcard
@@ -135,9 +136,10 @@ flop clock net, and the resets' input delay at their clock's source edge
 markers after thirteen iterations, against 3,462 in run 010, and sign-off's
 DRC deck found no marker in the 99 of the die's 494 windows that it ran on.
 
-The last whole sign-off run, run 011's, ended SIGNOFF FAIL with 23 checks
-passed. The one failure was run 010's pending DRC row, which no longer had
-anything under it and has been removed. What it left open stands in
+The last whole sign-off run, run 011's second at commit c17f474, ended
+SIGNOFF OPEN with 24 checks passed. The first, at commit 15aa8f3, had failed
+only on run 010's pending DRC row, which no longer had anything under it and
+was removed. What is open stands in
 `signoff/pending`: 125 routing markers and 6 shorts in LVS, setup -0.879 ns
 and hold -0.095 ns, 11,071 slew misses on nets that the route made longer
 than the placement's estimate, 61 clock pins over the 60 ps slew bar, and
