@@ -36,7 +36,7 @@ Contents
      - block plan, interface, design review, ordering models, integration
        notes, runs table and run records
 
-The release commit is the one that adds these notes. The layout, the
+The release commit is the last one that revises these notes. The layout, the
 sign-off run and the views rest on flow scripts that were unchanged from
 commit 15aa8f3 up to it, apart from the repair stage, which the layout
 does not use.
