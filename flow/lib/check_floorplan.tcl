@@ -38,9 +38,9 @@ proc utilization {block} {
 set floorplan [odb::dbDatabase_create]
 odb::read_db $floorplan $::env(FLOORPLAN_DB)
 set utilization [utilization [[$floorplan getChip] getBlock]]
-set raised [expr {[$core dy] <= round(($core_min_height + 0.27) * $dbu)}]
-if {abs($utilization - $core_utilization) > 0.02 && !($raised && $utilization < $core_utilization)} {
-  fail 60 [format "utilization at the floorplan is %.1f%%, not %.0f%%" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+lassign $core_size core_width core_height
+if {[$core dx] != round($core_width * $dbu) || [$core dy] != round($core_height * $dbu)} {
+  fail 60 "core of [um [$core dx]] x [um [$core dy]] um, not the outline fixed at RTL freeze ($core_width x $core_height um)"
 }
 puts [format "$check: utilization at the floorplan %.1f%%" [expr {100 * $utilization}]]
 puts [format "$check: utilization %.1f%%" [expr {100 * [utilization $block]}]]

@@ -17,7 +17,7 @@ scan_reorder $scan_chains
 # The rows are full to the placer's density, so the cells added from here on are legalized without padding.
 proc unpad_new_cells {} {
   set_placement_padding -global -left $::place_padding -right $::place_padding
-  set added [get_cells -quiet {clkbuf_* *_leafbuf* hold* load_slew* rebuffer* split* wire* gate_clone*}]
+  set added [get_cells -quiet {clkbuf_* *_leafbuf* *_macrobuf* hold* load_slew* rebuffer* split* wire* gate_clone*}]
   if {[llength $added]} {
     set_placement_padding -instances $added -left 0 -right 0
   }
@@ -32,7 +32,7 @@ estimate_parasitics -placement
 report_clock_latency -include_internal_latency > $out/reports/${stage}_latency.txt
 
 # The reordered chains and the tree leave new long wires: run 009 had 631 slew misses here against 8 placed.
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 unset_dont_use $fast_cells
 repair_timing -setup -setup_margin $setup_margin {*}$repair_timing_limits

@@ -12,7 +12,7 @@ read_constraints $::env(SDC_FILE)
 
 scan_replace scan_en
 
-# core size from the cell area with scan, the macros and the target utilization
+# The core was sized at RTL freeze and is kept for every later netlist, so the utilization is only reported.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -26,22 +26,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-foreach lib [[ord::get_db] getLibs] {
-  if {[$lib findSite $site_name] ne "NULL"} { set site [$lib findSite $site_name] }
-}
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {sqrt($core_area / $core_aspect)}]
-if {$core_height < $core_min_height} {
-  utl::warn FLW 11 [format "core of %.2f um is too short for the macros, raised to %.2f um at the same aspect" \
-    $core_height $core_min_height]
-  set core_height $core_min_height
-}
-set core_height [expr {$row_height * ceil($core_height / $row_height)}]
-set core_width [expr {$site_width * round($core_height * $core_aspect / $site_width)}]
-utl::info FLW 10 [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+lassign $core_size core_width core_height
+utl::info FLW 10 [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set die_width [expr {$core_width + 2 * $die_margin}]
 set die_height [expr {$core_height + 2 * $die_margin}]

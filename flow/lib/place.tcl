@@ -36,7 +36,7 @@ foreach port $held_inputs {
 # the repair and set again after it.
 unset_case_analysis [get_ports $held_inputs]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 [get_ports $held_inputs]
 repair_tie_fanout -separation 2 $tie_low_port
 repair_tie_fanout -separation 2 $tie_high_port

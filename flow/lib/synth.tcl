@@ -51,6 +51,9 @@ set constraints [open $out/abc.constr w]
 puts $constraints "set_driving_cell $synth_driver"
 puts $constraints "set_load $synth_load"
 close $constraints
+# The script builds no fanout trees. ABC's buffering splits a net into buffers of ten loads each without knowing
+# where the loads sit, and after placement such a BUFx2 reached loads up to 186 um apart, which the placed estimate
+# put at 310 ps and the route at 1.5 ns (run 011). The placer's repair buffers those nets by location instead.
 abc -script $::env(FLOW_DIR)/lib/abc.script {*}$liberty_args {*}$dont_use \
   -constr $out/abc.constr -D $clock_period
 

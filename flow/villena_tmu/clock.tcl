@@ -117,6 +117,7 @@ proc leaf_nets {root} {
   return $leaves
 }
 
+set macro_index 0
 foreach {iterm root} $macro_clock_pins {
   set leaves [leaf_nets [$root getName]]
   lassign [pin_location $iterm] x y
@@ -130,7 +131,23 @@ foreach {iterm root} $macro_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  utl::info FLW 71 [format "%s/clk on %s, %.1f um from its driver" [[$iterm getInst] getName] [$best getName] \
-    [expr {double($best_distance) / $dbu}]]
+
+  # A macro clock pin loads 25 fF, as much as 40 register clock pins, so a leaf that took one slewed 80 ps at TT
+  # (run 011). The macro gets a leaf buffer of its own on the tree net above that leaf, one buffer below the tree
+  # like the registers.
+  foreach leaf_iterm [$best getITerms] {
+    if {[$leaf_iterm isOutputSignal]} { set parent [[[$leaf_iterm getInst] findITerm A] getNet] }
+  }
+  set macro_net [odb::dbNet_create $block "[$parent getName]_macro$macro_index"]
+  $macro_net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_macro_buffer] \
+    "[$parent getName]_macrobuf$macro_index"]
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $macro_net
+  $iterm connect $macro_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr macro_index
+  utl::info FLW 71 [format "%s/clk behind %s on %s, %.1f um from the nearest leaf buffer" [[$iterm getInst] getName] \
+    [$buffer getName] [$parent getName] [expr {double($best_distance) / $dbu}]]
 }

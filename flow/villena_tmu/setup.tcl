@@ -21,8 +21,9 @@ set timing_vts {L SL}
 set macro_masters {fakeram7_128x64}
 
 # floorplan
-set core_utilization 0.56
-set core_aspect 1.4
+# Fixed at RTL freeze, where the netlist with scan and the macros filled 56% of it at 1.4 to 1 (in um). Both sides
+# are whole sites and rows.
+set core_size {249.102 177.930}
 set die_margin 4.32
 set site_name asap7sc7p5t
 set macro_channel 16.0
@@ -74,6 +75,10 @@ set fast_cells {*_ASAP7_75t_SL}
 set setup_margin 0.0
 # Effort on the worst path only, so that a design far from closing still places in a few minutes.
 set repair_timing_limits {-repair_tns 0 -max_passes 20 -skip_last_gasp}
+# Slew and load are repaired to these shares below their limits, since the route lengthens nets that the placed
+# estimate sees as short (percent).
+set repair_slew_margin 20
+set repair_cap_margin 20
 set port_buffer BUFx4_ASAP7_75t_L
 set held_inputs {scan_en test_mode}
 set tie_low_port TIELOx1_ASAP7_75t_L/L
@@ -101,6 +106,7 @@ set clock_cluster_diameter 40
 set clock_leaf_buffer BUFx4_ASAP7_75t_L
 set clock_leaf_sinks 16
 set clock_leaf_span 30.0
+set clock_macro_buffer BUFx8_ASAP7_75t_L
 set hold_margin 10
 # Legalizing the tree and its repairs may move a cell up to 100 um across and 30 um up or down (in um). At the
 # default of 27 um the full rows of the bottom-left corner and of the macro channels could not take them.
