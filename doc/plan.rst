@@ -408,11 +408,13 @@ last level, so the split adds no skew between nets, and the clock gates'
 own clock pins stay where the tree put them. The tree is built without
 dummy loads.
 
-The macros are taken off the clock net before the tree is built and each is
-hung on the leaf net of the register tree nearest to its clock pin, so that
-the macros are clocked with the flops that drive and capture them. Left on
-the net, they would get a tree of their own with a different insertion
-delay.
+The macros are taken off the clock net before the tree is built, so that
+they are clocked with the flops that drive and capture them. Left on the
+net, they would get a tree of their own with a different insertion delay.
+Each macro then gets a ``BUFx8`` leaf buffer of its own, driven by the tree
+net above the register leaf nearest to its clock pin. A macro's clock pin
+loads 25 fF, as much as 40 flop clock pins, and a register leaf that also
+carried one slewed up to 80 ps at TT.
 
 After the tree, each scan chain is reordered so that it visits the flops of
 one leaf or gated clock net together, in the order of their mean position
@@ -427,10 +429,11 @@ scan input.
 Floorplan
 ---------
 
-The core area is the synthesized cell area with scan plus 2,890 um2 of
+The core area was the synthesized cell area with scan plus 2,890 um2 of
 macros (eight macros of 16.72 by 21.6 um), divided by 0.56, in a rectangle
 1.4 times as wide as it is high. The outline was fixed at RTL freeze, on the
-RTL of commit 79ca224:
+RTL of commit 79ca224, and every later netlist is placed in it, whatever
+share of it that netlist fills:
 
 .. list-table::
    :header-rows: 1

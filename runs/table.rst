@@ -358,3 +358,39 @@ SS for setup and at FF for hold, areas in um2.
      -
      - none in 99 of 494 windows; 125 routing markers
      - 25,946 cells, 65.4%
+   * - 013a
+     - frozen RTL, no ABC fanout trees (140,865 cells), no repair margins
+     - placement
+     - -0.317
+     - -111.360
+     - -0.009
+     -
+     -
+     - 25,732 (58.1%)
+   * - 013a
+     - same
+     - global route
+     - -0.574
+     - -374.646
+     - -0.005
+     - 0
+     -
+     - 28,555 (64.4%)
+   * - 013b
+     - same, repair to 20% below the slew and load limits
+     - placement
+     - -0.377
+     - -95.843
+     - -0.009
+     -
+     -
+     - 26,062 (58.8%)
+   * - 013b
+     - same
+     - global route (taken as run 013)
+     - -0.500
+     - -332.483
+     - -0.005
+     - 0
+     -
+     - 28,937 (65.3%)
