@@ -9,11 +9,13 @@ places each of them as a hard block from the views below. The ports and
 registers are described in the Villena-TMU interface document, and the
 construction of the block in the Villena-TMU block plan.
 
-The block is not signed off. The latest whole sign-off run, run 011's,
-ended SIGNOFF OPEN with 24 checks passed, and the items that it left open
-(routing, LVS, setup and hold, slew, clock slew and port register skew) are
-listed in ``signoff/pending`` and in the release notes. The figures in this
-document are those of run 011 unless a run is named.
+The block is not signed off. The latest whole sign-off run, run 013's,
+ended SIGNOFF FAIL with 24 checks passed, failing only on a pending row
+that nothing fell under any more. The items that it left open (routing,
+LVS, setup and hold, and slew) are listed in ``signoff/pending``. The
+figures in this document are those of run 013 unless a run is named.
+Release 1.0 carried run 011's layout, and its notes keep that run's
+figures.
 
 Hand-off views
 --------------
@@ -77,7 +79,7 @@ has no layout.
 Outline and pins
 ----------------
 
-The outline was fixed at RTL freeze and measured again in run 011:
+The outline was fixed at RTL freeze and measured again in run 013:
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +146,7 @@ the die edge, grouped by interface:
 
 The pins of a group are spread evenly over their stretch on the tracks of
 their layer, and each pin is four widths of its layer deep. The result pins
-are on M6 because the macros below the east edge block M1 to M4. In run 011
+are on M6 because the macros below the east edge block M1 to M4. In run 013
 ``make check-final`` found all 350 signal pins on their edges and layers. The
 position of each pin is given in the pin order file.
 
@@ -176,7 +178,7 @@ bounded in the block's SDC.
 The insertion delay below is the late arrival of the rising clock at each
 register clock pin less its edge at the clock pin of the block, in the
 ``func`` constraints with the final layout's extraction, as written by ``make
-clock-report``. The figures are those of run 011:
+clock-report``. The figures are those of run 013:
 
 .. list-table::
    :header-rows: 1
@@ -187,31 +189,31 @@ clock-report``. The figures are those of run 011:
      - skew (ps)
    * - SS
      - ``core_clk``
-     - 541.7 / 627.6 / 771.0
-     - 229.3
+     - 447.1 / 503.2 / 552.3
+     - 105.2
    * - TT
      - ``core_clk``
-     - 411.0 / 480.5 / 607.4
-     - 196.4
+     - 336.4 / 377.0 / 421.9
+     - 85.5
    * - FF
      - ``core_clk``
-     - 338.3 / 397.8 / 514.4
-     - 176.1
+     - 273.4 / 306.3 / 347.1
+     - 73.7
    * - SS
      - ``ring_clk``
-     - 186.8 / 192.3 / 216.5
-     - 29.6
+     - 153.2 / 160.3 / 185.2
+     - 32.0
    * - TT
      - ``ring_clk``
-     - 142.8 / 146.7 / 167.7
-     - 24.9
+     - 116.8 / 121.9 / 145.2
+     - 28.4
    * - FF
      - ``ring_clk``
-     - 117.7 / 120.7 / 139.2
-     - 21.5
+     - 96.1 / 100.1 / 121.8
+     - 25.7
 
-The worst register clock-pin slew of ``core_clk`` is 79.9 ps at TT, over
-the 60 ps that sign-off allows, on 61 of 27,617 clock pins.
+The worst register clock-pin slew of ``core_clk`` is 40.0 ps at TT, within
+the 60 ps that sign-off allows.
 
 Resets
 ------
@@ -323,8 +325,8 @@ In the ``shift`` mode both clocks run at 10 ns and all ports have a budget of
 The budgets other than those of the resets are counted from the clock edge at
 the block register whose arrival is nearest the mean arrival of all the
 block's registers, and not from the clock pin. The SDC names that register's
-clock pin as the reference pin. With the insertion delays of run 011 this
-edge arrives about 588 ps after the ``core_clk`` pin at SS (sign-off's
+clock pin as the reference pin. With the insertion delays of run 013 this
+edge arrives about 470 ps after the ``core_clk`` pin at SS (sign-off's
 clock arrival).
 
 The SDC drives the inputs from the output of a ``BUFx4_ASAP7_75t_L`` and
@@ -380,19 +382,20 @@ straps of 0.12 um at a 2.16 um pitch stacked up to the M8 straps. Each supply
 has 23 pin shapes on M9, and the parent's grid must reach all of them,
 because the block's drop was computed with each of them as a source.
 
-Run 011 gave 53.2 mW on the workload at TT, 10.2 mW of it in the clock
-network, and a static drop of 1.27% (8.9 mV) on ``VSS`` and 1.06% (7.4 mV)
-on ``VDD`` at TT on that power with 1.5 mW a macro. The specification's limit is 3% per rail. The drops of the levels of
-a hierarchy add, so the limit is shared between them, and the parent's grid
-from the chip supply down to the block's M9 pins may take at most the
-remaining 1.73% per rail (12.1 mV of the 0.7 V supply at TT).
+Run 013 gave 52.3 mW on the workload at TT, 9.9 mW of it in the clock
+network, and a static drop of 1.33% (9.3 mV) on ``VDD`` and 1.30% (9.1 mV)
+on ``VSS`` at TT on that power with 1.5 mW a macro. The specification's
+limit is 3% per rail. The drops of the levels of a hierarchy add, so the
+limit is shared between them, and the parent's grid from the chip supply
+down to the block's M9 pins may take at most the remaining 1.67% per rail
+(11.7 mV of the 0.7 V supply at TT).
 
 Layers and keep-outs
 --------------------
 
 The specification gives the block M1 to M7 for signals and M9 for its supply
 pins, and the Villena-TMU block plan keeps M8 and M9 for power. Inside the
-block, signal wiring is on M1 to M7 (run 011, ``make check-final``), with the
+block, signal wiring is on M1 to M7 (run 013, ``make check-final``), with the
 clock nets on M4 to M7, and M7 also carries the block's supply straps. M8 and
 M9 carry supply only. The abstract obstructs every metal layer from M1 to M9
 over the whole block, M8 and M9 because the block's straps occupy them, and
@@ -423,7 +426,7 @@ for chains 0 to 14 and ``ring_clk`` for chain 15. In functional use
 ``scan_en`` and ``test_mode`` must be held low, and the ``func`` SDC sets
 both to 0.
 
-In run 011 ``make scan-shift`` traced the 16 chains with 27,605 flops in the
+In run 013 ``make scan-shift`` traced the 16 chains with 27,605 flops in the
 final layout and shifted a sequence of 1,849 bits through each of them in a
 simulation of the netlist, and ``make test-scan-broken`` showed it rejecting
 a cut chain and a scan enable tied low. ``make scan-shift`` also writes the
@@ -442,5 +445,5 @@ every figure that rests on them is an estimate:
   a macro, because the inputs are registered at the boundary and the outputs
   come from registers.
 - The macros' power is the specification's stated 1.5 mW a macro at full
-  activity. The workload power of 53.2 mW, the static drop of 1.27% and the
+  activity. The workload power of 52.3 mW, the static drop of 1.33% and the
   share of the drop limit left to the parent all rest on it.

@@ -339,3 +339,76 @@ The repair stage was not run. Its setup repair would meet the chains above
 on thousands of endpoints, and its route of run 011's repair did not finish
 (run 012). ``5_3_eco.odb`` is a copy of the route, marked up to date with
 ``make -t``, and ``build/villena_tmu/5_3_eco.txt`` says so.
+
+Sign-off
+--------
+
+``make final`` wrote the layout in 7 minutes, and ``make signoff``,
+started at commit 459679c, ran the whole sign-off run with ``--record`` on
+it (1 hour 26 minutes, eight jobs), with the project's own checks beside
+it. Commit 99c96d5, made while the run built its first view, changed only
+records and the plan. The own
+checks all passed (``fourstate-final``, ``scan-shift``,
+``test-scan-broken``, ``check-final`` and ``clock-report``).
+
+The verdict was SIGNOFF FAIL with 24 checks passed. The one failure is the
+clocks row of ``signoff/pending``, under which nothing failed any more, and
+the row is removed. Routing, LVS, slack and electrical stay open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 011
+     - run 013
+   * - routing
+     - 125 markers, 81 shorts
+     - 15 markers (12 shorts, 3 spacing, all on M3 with a supply), 12 shorts
+   * - LVS
+     - 6 shorts
+     - 2 shorts, each a supply with signal nets
+   * - DRC deck, 99 of 494 windows
+     - none judged (120,650 stock markers)
+     - none judged (83,037 stock markers)
+   * - setup, SS / TT / FF (ns)
+     - -0.879 / -0.521 / -0.307
+     - -0.564 / -0.343 / -0.254
+   * - endpoints missing setup at SS
+     - 3,145 (370 ns in all)
+     - 2,012 (353.7 ns in all)
+   * - hold, FF / TT / SS (ns)
+     - -0.095 / -0.090 / -0.080
+     - -0.010 / -0.001 / +0.006
+   * - slew misses at SS
+     - 11,071 (worst 1.873 ns)
+     - 108 (worst 0.374 ns)
+   * - capacitance misses at SS
+     - 134
+     - 0
+   * - clock-pin slew at TT
+     - 79.9 ps, 61 pins over 60 ps
+     - 40.0 ps, none over
+   * - port register skew at SS
+     - 59.0 ps (limit 58.8)
+     - 35.0 ps
+   * - ``core_clk`` skew at SS (``make clock-report``)
+     - 229.3 ps
+     - 105.2 ps
+   * - static IR drop
+     - 1.27% on VSS
+     - 1.33% on VDD (9.3 mV)
+   * - power on the workload, TT
+     - 53.2 mW
+     - 52.3 mW
+   * - cells placed, utilization
+     - 175,449, 65.4%
+     - 171,523, 65.3%
+
+The worst setup path at every corner is the one shown at the global route,
+from ``u_classifier/arrival_now`` through the chained buffers of the era
+broadcast to ``u_summary/gen_segment[62].eras``. The worst hold misses are
+scan inputs in the summary array. The slew misses at TT and FF are led by
+the loads of one net in the result queue (``u_results/_1265_/A1``, 0.365 ns
+at TT and 0.386 ns at FF).
+
+``make handoff`` then built the views from this layout.

@@ -394,3 +394,30 @@ SS for setup and at FF for hold, areas in um2.
      - 0
      -
      - 28,937 (65.3%)
+   * - 014 trial
+     - same as 013b, fanout limit of 32 in the placement's repair
+     - global route (not routed)
+     - -0.268
+     - -141.800
+     - -0.063
+     - 0
+     -
+     - 29,295 (66.1%)
+   * - 013
+     - 013b
+     - detailed route, 24 iterations in 1 h 38 min
+     -
+     -
+     -
+     -
+     - 15 router markers
+     -
+   * - 013
+     - same, repair stage not run
+     - whole sign-off run (``make signoff`` started at commit 459679c), SIGNOFF FAIL on the stale clocks row only, 24 passed
+     - -0.564
+     - -353.7
+     - -0.010
+     -
+     - none in 99 of 494 windows; 15 routing markers
+     - 25,911 (171,523 cells), 65.3%

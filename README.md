@@ -9,32 +9,33 @@ oldest entries. The block is one flat ASAP7 layout, `villena_tmu`, for 850 MHz
 at SS (0.63 V, 100 C), with eight `fakeram7_128x64` macros in four bank tiles
 on its east side. The NIC carries four copies.
 
-![routed layout of run 011](runs/011-route.png)
+![routed layout of run 013](runs/013-route.png)
 
 ## Targets and results
 
-The block is not signed off. Rows that name run 011's `make signoff` come
-from the whole sign-off run at commit 15aa8f3 on run 011's final layout,
-which is the layout of release 1.0 (`doc/release-1.0.rst`). A second whole
-run on the same layout at commit c17f474 read the same figures.
+The block is not signed off. Rows that name run 013's `make signoff` come
+from the whole sign-off run started at commit 459679c on run 013's final
+layout. Release 1.0 (`doc/release-1.0.rst`) was built on run 011's layout,
+whose figures its notes keep.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| specific-source latency, match in the first row read | at most 6 cycles | 6 cycles on the RTL and on run 011's final netlist (`FIGURE specific_latency_cycles`, idle-block directed test, four starts each) | bench `latency` and sign-off `gatesim` in run 011's `make signoff`, and again at commit 3f4e27c (`signoff run --only bench,gatesim`) |
-| wildcard-source latency, match in the first row read | at most 10 cycles | 10 cycles on the RTL and on run 011's final netlist (`FIGURE wildcard_latency_cycles`) | same runs |
+| specific-source latency, match in the first row read | at most 6 cycles | 6 cycles on the RTL and on run 013's final netlist (`FIGURE specific_latency_cycles`, idle-block directed test, four starts each) | bench `latency` and sign-off `gatesim` in run 013's `make signoff` |
+| wildcard-source latency, match in the first row read | at most 10 cycles | 10 cycles on the RTL and on run 013's final netlist (`FIGURE wildcard_latency_cycles`) | same run |
 | sustained throughput, 64 segments | 5.0 cycles a pair | 5.00 cycles a pair | bench `workload` |
-| `core_clk` at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, no negative slack | routed, sign-off's extraction, repair stage not run: WNS -0.879 ns, 3,145 of 56,908 endpoints, 370 ns in all (run 010: -0.650 ns, 1,526 endpoints); TT -0.521 ns, FF -0.307 ns | run 011, `make signoff` |
-| hold at FF | no negative slack | routed, sign-off's extraction: -0.095 ns, 1,613 endpoints (-0.090 ns at TT, -0.080 ns at SS); recovery passes (run 010: -0.088 ns) | run 011, `make signoff` |
-| cell count | about 150,000 at 64 segments (ceiling 300,000) | 151,257 after synthesis and 175,449 placed (sign-off figures) | run 011 |
-| outline, fixed at RTL freeze | 1.4 to 1, 56% starting utilization | die 257.742 x 186.570 um (48,087 um2), core 249.102 x 177.930 um (1.40, 44,323 um2), 55.9% at the floorplan and 65.1% final | run 011, `make check-final` |
-| SLVT share | at most 28% of cells | 0.6% (1,137 of 175,457) | run 011, `make check-final` |
-| static IR drop | 3% per rail | VSS 1.27% (8.9 mV), VDD 1.06% (7.4 mV), sign-off's drop figure at TT, on the workload's power with 1.5 mW a macro, fed at the 23 M9 pin shapes of each supply | run 011, sign-off `ir` |
-| line and branch coverage, all bench runs together | at least 90% each | lines 100% (913 of 913), branches 99.7% (359 of 360). The one arm not reached is the saturation of the error counters at 0xFFFF, which needs 65,536 counted events, more than the 40 s of bench time allow. Two points that no input reaches are excluded, with their reasons, in the sign-off configuration. | run 011, `make signoff` |
+| `core_clk` at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, no negative slack | routed, sign-off's extraction, repair stage not run: WNS -0.564 ns, 2,012 of 56,908 endpoints, 354 ns in all (run 011: -0.879 ns, 3,145 endpoints); TT -0.343 ns, FF -0.254 ns | run 013, `make signoff` |
+| hold at FF | no negative slack | routed, sign-off's extraction: -0.010 ns, 83 endpoints (-0.001 ns at TT on 2 endpoints, SS passes; run 011: -0.095 ns, 1,613 endpoints); recovery passes | run 013, `make signoff` |
+| slew and load | the Liberty and SDC limits (320 ps slew at SS) | 108 pins over the slew limit at SS (worst 0.374 ns), 44 at TT and 58 at FF; no capacitance miss (run 011: 11,071 slew and 134 capacitance misses at SS) | run 013, `make signoff` |
+| cell count | about 150,000 at 64 segments (ceiling 300,000) | 140,857 after synthesis and 171,523 placed (sign-off figures) | run 013 |
+| outline, fixed at RTL freeze | 1.4 to 1, 56% starting utilization | die 257.742 x 186.570 um (48,087 um2), core 249.102 x 177.930 um (1.40, 44,323 um2), 53.6% at the floorplan and 65.0% final (the frozen netlist filled 55.9%) | run 013, `make check-final` |
+| SLVT share | at most 28% of cells | 0.2% (392 of 171,531) | run 013, `make check-final` |
+| static IR drop | 3% per rail | VDD 1.33% (9.3 mV), VSS 1.30% (9.1 mV), sign-off's drop figure at TT, on the workload's power with 1.5 mW a macro, fed at the 23 M9 pin shapes of each supply | run 013, sign-off `ir` |
+| line and branch coverage, all bench runs together | at least 90% each | lines 100% (913 of 913), branches 99.7% (359 of 360). The one arm not reached is the saturation of the error counters at 0xFFFF, which needs 65,536 counted events, more than the 40 s of bench time allow. Two points that no input reaches are excluded, with their reasons, in the sign-off configuration. | run 013, `make signoff` |
 | bench run time, twelve runs together | under 40 s | 32.2 s, and 38.3 s in an earlier run of the same sources on a busier machine | `signoff run signoff/villena_tmu.toml --only bench -j 4` at commit efe91bc |
-| routing | no overflow, routed clean | global route with 271 overflowed edges after 15 iterations at per-layer reserves; detailed route left 131 markers after thirteen iterations (3,462 after nine in run 010). Sign-off's routing check reads 125 markers and 81 shorts, no open, and its LVS 6 shorts, two of them with a supply. Its DRC deck found no marker in the 99 of 494 windows that it ran on. | run 011, `make signoff` |
-| clock tree | clock-pin slew at most 60 ps at TT (sign-off's bar for ASAP7) | `core_clk` at SS: insertion 542 to 771 ps, skew 229 ps; worst register clock-pin slew 79.9 ps at TT, 61 of 27,617 pins over (415 ps and 1,011 pins in run 010), port register skew 59.0 ps against 58.8 at SS; `ring_clk` at SS 187 to 217 ps, skew 30 ps (`make clock-report`) | run 011 |
-| power on the workload | | 53.2 mW at TT, 31.4 mW of it in the macros and 10.2 mW in the clock network | run 011, sign-off `power` |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 24 checks passed; routing, lvs, slack, clocks and electrical are open, with their rows in `signoff/pending`. The first run (commit 15aa8f3) read SIGNOFF FAIL only on run 010's DRC row, under which nothing failed any more, and the row was removed. | run 011, `make signoff` at commit c17f474 |
+| routing | no overflow, routed clean | global route with no overflow at per-layer reserves (271 overflowed edges in run 011); detailed route left 15 markers after 24 iterations in 1 h 38 min (131 after thirteen in run 011). Sign-off's routing check reads 15 markers and 12 shorts, all on M3 between a supply and a signal net, no open, and its LVS 2 shorts. Its DRC deck found no marker in the 99 of 494 windows that it ran on. | run 013, `make signoff` |
+| clock tree | clock-pin slew at most 60 ps at TT (sign-off's bar for ASAP7) | `core_clk` at SS: insertion 447 to 552 ps, skew 105 ps; worst register clock-pin slew 40.0 ps at TT, no pin over (79.9 ps and 61 pins in run 011); port register skew 35.0 ps against 58.8 at SS; `ring_clk` at SS 153 to 185 ps, skew 32 ps (`make clock-report`) | run 013 |
+| power on the workload | | 52.3 mW at TT, 31.4 mW of it in the macros and 9.9 mW in the clock network | run 013, sign-off `power` |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed. The one failure is run 011's clocks row in `signoff/pending`, under which nothing failed any more, and the row was removed. Routing, lvs, slack and electrical are open, with their rows in `signoff/pending`. | run 013, `make signoff` started at commit 459679c |
 
 The planned size is about 150,000 cells at 64 segments, three times the
 first estimate of 50,000. The per-slot arrival stamps that exact wildcard
@@ -128,31 +129,36 @@ failing test. The outline is fixed with it (die 257.742 x 186.570 um, core
 and the coverage check.
 
 Run 009 took the frozen RTL through `make signoff` to a routed GDS and the
-whole sign-off run, in both modes at SS, TT and FF, and run 010 did the same
-from the clock tree on. Run 011 placed the design again with per-layer
-routing reserves that the placer reads too, a leaf clock buffer below every
-flop clock net, and the resets' input delay at their clock's source edge
-(`runs/011-layer-reserves-and-leaf-clocks.rst`). Its detailed route left 131
-markers after thirteen iterations, against 3,462 in run 010, and sign-off's
-DRC deck found no marker in the 99 of the die's 494 windows that it ran on.
+whole sign-off run, in both modes at SS, TT and FF, and runs 010 and 011
+placed it again with routing reserves by layer and a leaf clock level
+(`runs/011-layer-reserves-and-leaf-clocks.rst`). Run 013 synthesized it
+again without ABC's fanout trees, which had put ten loads up to 186 um apart
+behind one `BUFx2`, and repaired slew and load before routing to 20% below
+their limits. Each macro now has a clock buffer of its own
+(`runs/013-placed-fanout-trees.rst`). Its global route needed no overflow
+iteration and is 38% shorter than run 011's, and its detailed route left 15
+markers after 24 iterations in 1 hour 38 minutes.
 
-The last whole sign-off run, run 011's second at commit c17f474, ended
-SIGNOFF OPEN with 24 checks passed. The first, at commit 15aa8f3, had failed
-only on run 010's pending DRC row, which no longer had anything under it and
-was removed. What is open stands in
-`signoff/pending`: 125 routing markers and 6 shorts in LVS, setup -0.879 ns
-and hold -0.095 ns, 11,071 slew misses on nets that the route made longer
-than the placement's estimate, 61 clock pins over the 60 ps slew bar, and
-one port register 0.2 ps over its skew bar. The block is not signed off.
+The last whole sign-off run, run 013's, ended SIGNOFF FAIL with 24 checks
+passed. The one failure was run 011's clocks row in `signoff/pending`, under
+which nothing failed any more, and the row was removed. What is open stands
+in `signoff/pending`: 15 routing markers and 2 shorts in LVS, all between a
+supply and signal nets in the summary array, setup -0.564 ns and hold
+-0.010 ns, and 108 slew misses. The block is not signed off.
+
+The setup misses come from broadcasts of over a thousand loads (the era and
+arrival signals of the summary array), which the placement's repair buffers
+as chains along their Steiner trees, up to fourteen buffers deep. A trial
+with a fanout limit in the placement's repair (trial 014 in run 013's
+record) built them as trees by region and reached -0.268 ns at the global
+route, against -0.500 ns for run 013. It was not routed.
 
 The repair stage on the routed parasitics (`make eco`) is meant for the
-timing and slew misses. In run 011 it was not run, and the final layout was
-built with the route standing in for its output. Five tries on run 011's
-route are in `runs/012-repair-on-the-route.rst`. They found and fixed a
-fault that had spoiled every earlier try (the extraction rewrote the routed
-wires of the database that the stage then wrote), but none finished its
-detailed route: the 18,000 rerouted nets met about 140,000 markers in the
-first 30% of the router's first iteration, five times a first route's.
+last timing and slew misses. In runs 011 and 013 it was not run, and the
+final layout was built with the route standing in for its output
+(`build/villena_tmu/5_3_eco.txt` says so). Five tries on run 011's route
+are in `runs/012-repair-on-the-route.rst`. None finished its detailed route,
+because about 18,000 nets had to be routed again.
 
 Two mutants of the control draw survive the bench. By the reasoning below,
 which is not a proof, neither changes any port in any cycle. With the bank 0
@@ -166,8 +172,7 @@ Both stand as weaknesses of the bench.
 The block is one level, with no hardened block inside it, so flat timing
 across levels does not apply.
 
-Detailed routing of this design needs about 48 GB of memory and, on a
-47 GB machine, up to 30 GB of swap beside it, whatever the thread count.
-Thirteen iterations took 3 hours 5 minutes on 14 threads (run 011), and the
-whole flow with the sign-off run takes about 6 hours, more with the repair
-stage.
+Detailed routing of this design peaked at 47.6 GB on 14 threads in its
+first two iterations, with up to 23 GB of swap beside it on a 47 GB machine,
+and at 36.5 GB from the sixth iteration on (run 013). Other thread counts
+were not measured. The whole flow with the sign-off run takes about 4 hours.
