@@ -59,9 +59,9 @@ proc reroute_around {iterm} {
   return [dict size $nets]
 }
 
-# The router stops at the first pin that it finds without an access point (DRT-1231), even on a net that was not
-# touched, and it fails the same way on the same input. The nets around that pin are then routed again too, and
-# the route restarts.
+# The router stops on pins that it finds without an access point (DRT-1231), even on nets that were not touched,
+# and it fails the same way on the same input. The nets around those pins are then routed again too, and the
+# route restarts.
 proc route_repaired {} {
   global out stage eco_route_iterations eco_route_attempts
   set block [ord::get_db_block]
@@ -70,12 +70,16 @@ proc route_repaired {} {
     set failed [catch {detailed_route -output_drc $out/reports/${stage}_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1} message]
     set output [utl::teeStringEnd]
     if {!$failed} return
-    if {$attempt >= $eco_route_attempts || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {
+    set pin_names [regexp -all -inline {DRT-1231\] Pin \S+ does not have access point} $output]
+    if {$attempt >= $eco_route_attempts || ![llength $pin_names]} {
       utl::error FLW 102 "detailed route failed: $message"
     }
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL"} { utl::error FLW 103 "no pin $pin_name in the database" }
-    set count [reroute_around $iterm]
-    utl::warn FLW 104 "$pin_name has no access point, so the $count nets of the cells around it are routed again"
+    foreach line $pin_names {
+      regexp {Pin (\S+) does} $line -> pin_name
+      set iterm [$block findITerm $pin_name]
+      if {$iterm eq "NULL"} { utl::error FLW 103 "no pin $pin_name in the database" }
+      set count [reroute_around $iterm]
+      utl::warn FLW 104 "$pin_name has no access point, so the $count nets of the cells around it are routed again"
+    }
   }
 }

@@ -36,6 +36,10 @@ foreach port $held_inputs {
 # the repair and set again after it.
 unset_case_analysis [get_ports $held_inputs]
 estimate_parasitics -placement
+# Under a fanout limit the repair builds a net of many loads as a tree by region. Without one it buffered a
+# broadcast of a thousand loads as a chain along its Steiner tree, fourteen buffers deep (run 013). The limit is
+# set here and not in the SDC, so sign-off does not hold the clock tree to it.
+set_max_fanout $repair_max_fanout [current_design]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 [get_ports $held_inputs]
 repair_tie_fanout -separation 2 $tie_low_port

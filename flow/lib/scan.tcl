@@ -160,21 +160,10 @@ proc chain_cells {block port} {
   }
 }
 
-# Drop a buffer that drives nothing any more, and then its driver if that drove only this one.
-proc remove_unloaded_buffers {net} {
-  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-    set driver [lindex [$net getITerms] 0]
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} return
-    set input [[$inst findITerm A] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    set net $input
-  }
-}
-
 # After the clock tree, each chain visits the flops of one clock net together, so that a shift from one flop to the
 # next rarely crosses a skew and needs no hold buffer. Groups keep the order of their mean position along the chain.
+# A buffer that the new order leaves without loads stays in place (eight in trial 014). Destroyed through the
+# database, such buffers left the timer a stale pin, and the repair after the tree stopped on it (ORD-2018).
 proc scan_reorder {chains} {
   set block [ord::get_db_block]
   for {set chain 0} {$chain < $chains} {incr chain} {
@@ -200,16 +189,12 @@ proc scan_reorder {chains} {
     set previous [[[lindex $cells 0] findITerm SI] getNet]
     foreach inst $order {
       set si [$inst findITerm SI]
-      set old [$si getNet]
       $si disconnect
       $si connect $previous
-      remove_unloaded_buffers $old
       set previous [[$inst findITerm QN] getNet]
     }
-    set old [$out getNet]
     $out disconnect
     $out connect $previous
-    remove_unloaded_buffers $old
     utl::info FLW 5 "scan chain $chain: [llength $order] flops in [dict size $groups] clock groups"
   }
 }

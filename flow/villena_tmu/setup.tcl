@@ -79,6 +79,7 @@ set repair_timing_limits {-repair_tns 0 -max_passes 20 -skip_last_gasp}
 # estimate sees as short (percent).
 set repair_slew_margin 20
 set repair_cap_margin 20
+set repair_max_fanout 32
 set port_buffer BUFx4_ASAP7_75t_L
 set held_inputs {scan_en test_mode}
 set tie_low_port TIELOx1_ASAP7_75t_L/L

@@ -95,20 +95,19 @@ sign-off run's `rebuilt` check holds it equal to the one just built.
 power for the team that places the block. The views carry the layout as it
 stands, which is not signed off.
 
-`make handoff` built the views from run 011's final database in 8 minutes
-17 seconds on eight threads, beside a detailed route of another layout: the
-abstract, netlist, SDC and pin order first, then the SS, TT and FF timing
-models one after another. The pin order came out equal to the committed one.
-`make handoff-open` then read them in 6 minutes 45 seconds. Each session
-found the outline of 257.742 x 186.570 um with 350 signal pins and the supply
-pins on M9, linked the netlist against the platform and the timing model,
-and read the SPEF. The worst setup slack that a user of the netlist and SPEF
-reads equals sign-off's at each corner (-0.879 ns at SS, -0.521 ns at TT,
--0.307 ns at FF). Before these two runs the repair stage's output was
-marked up to date with `make -t`, because its scripts had changed since
-run 011's layout was built with the route standing in for it
-(`build/villena_tmu/5_3_eco.txt` says so), and make would otherwise have run
-the stage first.
+`make handoff` built the views from run 013's final database: the abstract,
+netlist, SDC and pin order in about 1 minute within `make signoff`, and the
+SS, TT and FF timing models one after another in 5 minutes 31 seconds on
+eight threads, beside a repair trial on six. The pin order came out equal to
+the committed one (sign-off's `rebuilt` check). `make handoff-open` then
+read them in 4 minutes 40 seconds. Each session found the outline of 257.742 x
+186.570 um with 350 signal pins and the supply pins on M9, linked the
+netlist against the platform and the timing model, and read the SPEF. The
+worst setup slack that a user of the netlist and SPEF reads equals
+sign-off's at each corner (-0.564 ns at SS, -0.343 ns at TT, -0.254 ns at
+FF). The repair stage's output was marked up to date with `make -t` before
+the final stage, because run 013 used the route in its place
+(`build/villena_tmu/5_3_eco.txt` says so).
 
 ## Documents
 
