@@ -150,7 +150,9 @@ arrival signals of the summary array), which the placement's repair buffers
 as chains along their Steiner trees, up to fourteen buffers deep. A trial
 with a fanout limit in the placement's repair (trial 014 in run 013's
 record) built them as trees by region and reached -0.268 ns at the global
-route, against -0.500 ns for run 013. It was not routed.
+route, against -0.500 ns for run 013. The flow now carries that limit, so
+it no longer rebuilds run 013's layout, which was built by the flow of
+commit 459679c.
 
 The repair stage on the routed parasitics (`make eco`) is meant for the
 last timing and slew misses. In runs 011 and 013 it was not run, and the
