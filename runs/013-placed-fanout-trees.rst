@@ -412,3 +412,29 @@ the loads of one net in the result queue (``u_results/_1265_/A1``, 0.365 ns
 at TT and 0.386 ns at FF).
 
 ``make handoff`` then built the views from this layout.
+
+Repair trial E7
+---------------
+
+Trial ``E7`` ran the repair stage on run 013's route without its setup
+repair, so that it changed only what the slew, load and hold misses call
+for (scratch folder, six threads, beside the hand-off views and the next
+placement). Its own extraction took 1 minute 18 seconds, and its timing
+before the repair equalled sign-off's (-0.564 ns and -0.010 ns, 124 slew
+misses over the three loaded corners). The repair took 5 minutes: 17 slew
+buffers in 20 nets, one resized cell and 1,581 hold buffers for 1,358
+endpoints within the 10 ps hold margin, 1,599 cells in all and 3,087 nets
+to route again, against 10,200 cells and 18,000 nets in run 012.
+
+The detailed route then stopped three times on a pin without an access
+point, each time a different flop that the repair had not touched
+(``u_summary/gen_segment[1].gen_slot[7].stamp[7]_reg/D`` and
+``u_summary/all_order[2751]_reg/SE`` in the first attempt,
+``u_results/entry[140]_reg/SE`` in the third). Each stop cost 5 to 15
+minutes. The stage had taken only the first pin of the first attempt, so
+``flow/lib/eco_route.tcl`` now takes every pin that an attempt names. The
+fourth attempt passed its first iteration in 27 minutes with 16,033
+markers, and was stopped in its second iteration at 03:20 to free the
+memory for run 014's detailed route. The trial therefore says that a repair
+without setup is small, and that its route still costs a first iteration
+over the whole die and more than an hour.
