@@ -421,3 +421,12 @@ SS for setup and at FF for hold, areas in um2.
      -
      - none in 99 of 494 windows; 15 routing markers
      - 25,911 (171,523 cells), 65.3%
+   * - 014
+     - frozen RTL, no ABC fanout trees, 20% repair margins, fanout limit of 32 in the placement's repair
+     - global route
+     - -0.268
+     - -141.800
+     - -0.063
+     - 0
+     -
+     - 29,295 (66.1%)

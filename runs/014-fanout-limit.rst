@@ -1,0 +1,48 @@
+014: a fanout limit in the placement's repair
+=============================================
+
+Run 014 is the flow of commit 109e921 from run 013's global placement, which
+that commit does not change. It carries the two changes of trial 014 in run
+013's record: ``repair_design`` after placement runs under a fanout limit of
+32, so that it builds nets of many loads as trees by region, and the scan
+reorder after the tree leaves the buffers that it unloads in place. The
+stages ran by ``make`` in the stage folder on eight threads (placement 11
+minutes, tree 11, global route 10), beside repair trial ``E7`` on six.
+Run 013's stage folder was kept as ``build/villena_tmu_013``.
+
+Each stage read the same figures as the trial, to the last digit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ns, SS)
+     - TNS (ns)
+     - hold (ns, FF)
+     - cells
+     - overflow
+   * - placement
+     - -0.198
+     - -59.099
+     - -0.009
+     - 159,507
+     -
+   * - clock tree and repair
+     - -0.193
+     - -69.448
+     - +0.003
+     - 180,679
+     -
+   * - global route
+     - -0.268
+     - -141.800
+     - -0.063
+     - 181,040
+     - 0
+
+The tree stage's repair passed without ``ORD-2018``, and its hold repair
+inserted 10,452 buffers for 5,856 endpoints. The global route is 2,001,160 um
+long and leaves 266 slew misses (worst 769 ps on scan inputs of the summary
+array).
+
+Detailed routing started at 03:21 on 14 threads.
