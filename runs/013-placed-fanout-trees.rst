@@ -438,3 +438,10 @@ markers, and was stopped in its second iteration at 03:20 to free the
 memory for run 014's detailed route. The trial therefore says that a repair
 without setup is small, and that its route still costs a first iteration
 over the whole die and more than an hour.
+
+In the repaired database, ``u_results/entry[140]_reg`` abuts a new hold
+buffer (``u_lookup/hold15405``) with no gap, although the stage pads new
+cells by a site and did not fall back to no padding. A new hold buffer sits
+one site from ``u_summary/all_order[2751]_reg``. No new cell is in the row
+of ``u_summary/gen_segment[1].gen_slot[7].stamp[7]_reg`` within 1 um. Why
+the padding did not hold for the first was not traced.
