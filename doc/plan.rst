@@ -479,6 +479,13 @@ layer's tracks back, more where the cells' pins need the tracks: 40% on M2,
 routability pass reads the same reserves, so it spreads the cells where the
 lower layers would fill.
 
+Nets of many loads are buffered after placement, where the loads' places are
+known, and not in synthesis. The repair after placement builds each net of
+more than 32 loads as a tree by region, and keeps every net's slew and load
+20% below their limits, because the route lengthens nets beyond the placed
+estimate. The era and arrival broadcasts of the summary array, with over a
+thousand loads each, otherwise became chains along their Steiner trees.
+
 Power
 -----
 
