@@ -45,4 +45,52 @@ inserted 10,452 buffers for 5,856 endpoints. The global route is 2,001,160 um
 long and leaves 266 slew misses (worst 769 ps on scan inputs of the summary
 array).
 
-Detailed routing started at 03:21 on 14 threads.
+Detailed routing
+----------------
+
+``make build/villena_tmu/5_2_route.odb FLOW_THREADS=14`` started at 03:21
+and was stopped at 05:18 in its fourteenth iteration, because the ten
+iterations left would not have ended before the session did. The router
+writes nothing before it ends, so the run left no routed database. The
+markers fell more slowly than in run 013, whose route is 13% shorter:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - markers, run 013
+     - markers, run 014
+     - minutes, run 014
+   * - 0
+     - 66,992
+     - 80,553
+     - 17
+   * - 1
+     - 17,955
+     - 29,550
+     - 27
+   * - 2
+     - 17,280
+     - 29,866
+     - 19
+   * - 3
+     - 1,918
+     - 5,901
+     - 12
+   * - 4 to 8
+     - 759, 448, 251, 164, 126
+     - 2,694, 1,451, 1,192, 997, 797
+     - 2 to 5 each
+   * - 9 to 12
+     - 109, 80, 63, 52
+     - 628, 509, 406, 386
+     - 3 to 7 each
+   * - 13
+     - 49
+     - 384 at 70%
+     -
+
+The peak was 47.6 GB in the first iterations, as in run 013. At this rate
+the route would need the full 24 iterations and about 2 hours 45 minutes.
+The global route and the stages before it are in the stage folder, so the
+next detailed route starts from them.

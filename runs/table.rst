@@ -430,3 +430,12 @@ SS for setup and at FF for hold, areas in um2.
      - 0
      -
      - 29,295 (66.1%)
+   * - 014
+     - same
+     - detailed route, stopped in iteration 13 (384 markers) for the end of the session
+     -
+     -
+     -
+     -
+     - 386 router markers after iteration 12
+     -
