@@ -91,6 +91,6 @@ markers fell more slowly than in run 013, whose route is 13% shorter:
      -
 
 The peak was 47.6 GB in the first iterations, as in run 013. At this rate
-the route would need the full 24 iterations and about 2 hours 45 minutes.
+the route would have needed all 24 iterations and about three hours.
 The global route and the stages before it are in the stage folder, so the
 next detailed route starts from them.

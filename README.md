@@ -152,7 +152,10 @@ with a fanout limit in the placement's repair (trial 014 in run 013's
 record) built them as trees by region and reached -0.268 ns at the global
 route, against -0.500 ns for run 013. The flow now carries that limit, so
 it no longer rebuilds run 013's layout, which was built by the flow of
-commit 459679c.
+commit 459679c. Run 014 ran it to the global route with the same figures
+as the trial (`runs/014-fanout-limit.rst`). Its detailed route fell more
+slowly than run 013's (386 markers after 13 iterations) and was stopped
+unfinished at the end of the session.
 
 The repair stage on the routed parasitics (`make eco`) is meant for the
 last timing and slew misses. In runs 011 and 013 it was not run, and the
