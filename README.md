@@ -107,7 +107,7 @@ worst setup slack that a user of the netlist and SPEF reads equals
 sign-off's at each corner (-0.564 ns at SS, -0.343 ns at TT, -0.254 ns at
 FF). The repair stage's output was marked up to date with `make -t` before
 the final stage, because run 013 used the route in its place
-(`build/villena_tmu/5_3_eco.txt` says so).
+(`5_3_eco.txt` in the stage folder says so; run 013's folder is now `build/villena_tmu_013`).
 
 ## Documents
 
@@ -128,8 +128,9 @@ failing test. The outline is fixed with it (die 257.742 x 186.570 um, core
 and the coverage check.
 
 Run 009 took the frozen RTL through `make signoff` to a routed GDS and the
-whole sign-off run, in both modes at SS, TT and FF, and runs 010 and 011
-placed it again with routing reserves by layer and a leaf clock level
+whole sign-off run, in both modes at SS, TT and FF. Run 010 did the same
+from the clock tree on, and run 011 placed it again with routing reserves
+by layer and a leaf clock level
 (`runs/011-layer-reserves-and-leaf-clocks.rst`). Run 013 synthesized it
 again without ABC's fanout trees, which had put ten loads up to 186 um apart
 behind one `BUFx2`, and repaired slew and load before routing to 20% below
@@ -160,7 +161,7 @@ unfinished at the end of the session.
 The repair stage on the routed parasitics (`make eco`) is meant for the
 last timing and slew misses. In runs 011 and 013 it was not run, and the
 final layout was built with the route standing in for its output
-(`build/villena_tmu/5_3_eco.txt` says so). Five tries on run 011's route
+(`5_3_eco.txt` in the stage folder says so; run 013's folder is now `build/villena_tmu_013`). Five tries on run 011's route
 are in `runs/012-repair-on-the-route.rst`. None finished its detailed route,
 because about 18,000 nets had to be routed again.
 
