@@ -64,9 +64,16 @@ for {set round 0} {$round < $eco_clock_rounds} {incr round} {
 }
 utl::info FLW 101 "$clock_resized clock buffers and gates sized up for register clock-pin slew over $eco_clock_slew ps"
 
-repair_design
-repair_timing -setup -setup_margin $setup_margin {*}$eco_setup_limits {*}$eco_moves
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$eco_moves
+# the repair steps that eco_repair names (design, setup, hold), in that order
+if {"design" in $eco_repair} {
+  repair_design
+}
+if {"setup" in $eco_repair} {
+  repair_timing -setup -setup_margin $setup_margin {*}$eco_setup_limits {*}$eco_moves
+}
+if {"hold" in $eco_repair} {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$eco_moves
+}
 
 # The flavours of a cell share their pin shapes, so a cell that only changed threshold voltage keeps its place
 # and its wiring. This is checked master against master.

@@ -1,5 +1,9 @@
 # Timing and slew repair on the routed layout's extracted parasitics, then an incremental route of the nets that
 # the repair touched. Apart from setup.tcl, so that a change here repeats the repair alone.
+# Repair steps (design, setup, hold). Setup is left out: on run 013's route the slew and hold repair alone added
+# 1,599 cells and touched 3,087 nets (trial E7), where the setup repair of run 012 had added about 10,200 cells and
+# touched about 18,000 nets, more than the stage's detailed route could finish in a session.
+set eco_repair {design hold}
 set eco_setup_limits {-repair_tns 100 -max_passes 20 -skip_last_gasp}
 # Only cells that are added or resized may touch a net, so that every changed net is found and rerouted: removing
 # buffers, cloning gates and swapping pins would change nets whose cells stay as they are.
