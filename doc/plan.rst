@@ -481,10 +481,12 @@ lower layers would fill.
 
 Nets of many loads are buffered after placement, where the loads' places are
 known, and not in synthesis. The repair after placement builds each net of
-more than 32 loads as a tree by region, and keeps every net's slew and load
+more than 128 loads as a tree by region, and keeps every net's slew and load
 20% below their limits, because the route lengthens nets beyond the placed
-estimate. The era and arrival broadcasts of the summary array, with over a
-thousand loads each, otherwise became chains along their Steiner trees.
+estimate. The era and arrival broadcasts of the summary array, with about a
+thousand loads each, otherwise became chains along their Steiner trees. The
+limit stands above the 749 nets of 33 to 128 loads: a limit of 32 split them
+too, and its longer route did not finish detailed routing (run 014).
 
 Power
 -----

@@ -79,7 +79,11 @@ set repair_timing_limits {-repair_tns 0 -max_passes 20 -skip_last_gasp}
 # estimate sees as short (percent).
 set repair_slew_margin 20
 set repair_cap_margin 20
-set repair_max_fanout 32
+# The placement's repair splits nets of more loads than this into trees by region. The netlist has 24 nets of over
+# 256 loads (the era and arrival broadcasts of the summary array have 916 to 1,178), which otherwise became chains,
+# and 749 nets of 33 to 128 loads. A limit of 32 split those too: 5,200 more cells and a 12% longer global route
+# than at 128, 266 slew misses against 1, and a detailed route that still had 211 markers in its 22nd iteration.
+set repair_max_fanout 128
 set port_buffer BUFx4_ASAP7_75t_L
 set held_inputs {scan_en test_mode}
 set tie_low_port TIELOx1_ASAP7_75t_L/L
