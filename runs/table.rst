@@ -439,3 +439,21 @@ SS for setup and at FF for hold, areas in um2.
      -
      - 386 router markers after iteration 12
      -
+   * - 014
+     - same
+     - detailed route again from the same global route, stopped in iteration 21 (211 markers at 90%)
+     -
+     -
+     -
+     -
+     - 214 router markers after iteration 20
+     -
+   * - 015
+     - frozen RTL, as 014 with the fanout limit at 128 (trial F1)
+     - global route
+     - -0.354
+     - -117.330
+     - -0.013
+     - 0
+     -
+     - 28,926 (65.3%)
