@@ -457,3 +457,21 @@ SS for setup and at FF for hold, areas in um2.
      - 0
      -
      - 28,926 (65.3%)
+   * - 015
+     - same
+     - detailed route, 24 iterations in 1 h 41 min
+     -
+     -
+     -
+     -
+     - 1 router marker (a short on M3 to VSS)
+     -
+   * - 015
+     - same
+     - ``make signoff`` at commit 46cf0b1, SIGNOFF OPEN (25 passed; routing, lvs, slack and electrical open)
+     - -0.376
+     - -115
+     - -0.035
+     - 0
+     - none in 99 of 494 windows; 1 routing marker
+     - 25,900 (171,150 cells), 65.0%

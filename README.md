@@ -9,33 +9,33 @@ oldest entries. The block is one flat ASAP7 layout, `villena_tmu`, for 850 MHz
 at SS (0.63 V, 100 C), with eight `fakeram7_128x64` macros in four bank tiles
 on its east side. The NIC carries four copies.
 
-![routed layout of run 013](runs/013-route.png)
+![routed layout of run 015](runs/015-route.png)
 
 ## Targets and results
 
-The block is not signed off. Rows that name run 013's `make signoff` come
-from the whole sign-off run started at commit 459679c on run 013's final
-layout. Release 1.0 (`doc/release-1.0.rst`) was built on run 011's layout,
+The block is not signed off. Rows that name run 015's `make signoff` come
+from the whole sign-off run started at commit 46cf0b1 on run 015's final
+layout, and rows that name run 013 from the one started at commit 459679c. Release 1.0 (`doc/release-1.0.rst`) was built on run 011's layout,
 whose figures its notes keep.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| specific-source latency, match in the first row read | at most 6 cycles | 6 cycles on the RTL and on run 013's final netlist (`FIGURE specific_latency_cycles`, idle-block directed test, four starts each) | bench `latency` and sign-off `gatesim` in run 013's `make signoff` |
-| wildcard-source latency, match in the first row read | at most 10 cycles | 10 cycles on the RTL and on run 013's final netlist (`FIGURE wildcard_latency_cycles`) | same run |
+| specific-source latency, match in the first row read | at most 6 cycles | 6 cycles on the RTL and on run 015's final netlist (`FIGURE specific_latency_cycles`, idle-block directed test, four starts each) | bench `latency` and sign-off `gatesim` in run 015's `make signoff` |
+| wildcard-source latency, match in the first row read | at most 10 cycles | 10 cycles on the RTL and on run 015's final netlist (`FIGURE wildcard_latency_cycles`) | same run |
 | sustained throughput, 64 segments | 5.0 cycles a pair | 5.00 cycles a pair | bench `workload` |
-| `core_clk` at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, no negative slack | routed, sign-off's extraction, repair stage not run: WNS -0.564 ns, 2,012 of 56,908 endpoints, 354 ns in all (run 011: -0.879 ns, 3,145 endpoints); TT -0.343 ns, FF -0.254 ns | run 013, `make signoff` |
-| hold at FF | no negative slack | routed, sign-off's extraction: -0.010 ns, 83 endpoints (-0.001 ns at TT on 2 endpoints, SS passes; run 011: -0.095 ns, 1,613 endpoints); recovery passes | run 013, `make signoff` |
-| slew and load | the Liberty and SDC limits (320 ps slew at SS) | 108 pins over the slew limit at SS (worst 0.374 ns), 44 at TT and 58 at FF; no capacitance miss (run 011: 11,071 slew and 134 capacitance misses at SS) | run 013, `make signoff` |
-| cell count | about 150,000 at 64 segments (ceiling 300,000) | 140,857 after synthesis and 171,523 placed (sign-off figures) | run 013 |
-| outline, fixed at RTL freeze | 1.4 to 1, 56% starting utilization | die 257.742 x 186.570 um (48,087 um2), core 249.102 x 177.930 um (1.40, 44,323 um2), 53.6% at the floorplan and 65.0% final (the frozen netlist filled 55.9%) | run 013, `make check-final` |
-| SLVT share | at most 28% of cells | 0.2% (392 of 171,531) | run 013, `make check-final` |
-| static IR drop | 3% per rail | VDD 1.33% (9.3 mV), VSS 1.30% (9.1 mV), sign-off's drop figure at TT, on the workload's power with 1.5 mW a macro, fed at the 23 M9 pin shapes of each supply | run 013, sign-off `ir` |
+| `core_clk` at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, no negative slack | routed, sign-off's extraction, repair stage not run: WNS -0.376 ns, 1,124 of 56,908 endpoints, 115 ns in all (run 013: -0.564 ns, 2,012 endpoints); TT -0.075 ns (76 endpoints), FF passes | run 015, `make signoff` |
+| hold at FF | no negative slack | routed, sign-off's extraction, repair stage not run: -0.035 ns, 187 endpoints (-0.028 ns at TT on 74, -0.015 ns at SS on 17; run 013: -0.010 ns at FF on 83); recovery passes | run 015, `make signoff` |
+| slew and load | the Liberty and SDC limits (320 ps slew at SS) | 71 pins over the slew limit at SS (worst 0.370 ns), 3 at TT and 4 at FF; no capacitance miss (run 013: 108, 44 and 58) | run 015, `make signoff` |
+| cell count | about 150,000 at 64 segments (ceiling 300,000) | 140,857 after synthesis and 171,150 placed | run 015, sign-off and `make check-final` |
+| outline, fixed at RTL freeze | 1.4 to 1, 56% starting utilization | die 257.742 x 186.570 um (48,087 um2), core 249.102 x 177.930 um (1.40, 44,323 um2), 53.6% at the floorplan and 65.0% final (the frozen netlist filled 55.9%) | run 015, `make check-final` |
+| SLVT share | at most 28% of cells | 0.4% (642 of 171,150) | run 015, `make check-final` |
+| static IR drop | 3% per rail | VDD 1.03% (7.2 mV), VSS 1.46% (10.2 mV), sign-off's drop figure at TT, on the workload's power with 1.5 mW a macro, fed at the 23 M9 pin shapes of each supply | run 015, sign-off `ir` |
 | line and branch coverage, all bench runs together | at least 90% each | lines 100% (913 of 913), branches 99.7% (359 of 360). The one arm not reached is the saturation of the error counters at 0xFFFF, which needs 65,536 counted events, more than the 40 s of bench time allow. Two points that no input reaches are excluded, with their reasons, in the sign-off configuration. | run 013, `make signoff` |
 | bench run time, twelve runs together | under 40 s | 32.2 s, and 38.3 s in an earlier run of the same sources on a busier machine | `signoff run signoff/villena_tmu.toml --only bench -j 4` at commit efe91bc |
-| routing | no overflow, routed clean | global route with no overflow at per-layer reserves (271 overflowed edges in run 011); detailed route left 15 markers after 24 iterations in 1 h 38 min (131 after thirteen in run 011). Sign-off's routing check reads 15 markers and 12 shorts, all on M3 between a supply and a signal net, no open, and its LVS 2 shorts. Its DRC deck found no marker in the 99 of 494 windows that it ran on. | run 013, `make signoff` |
-| clock tree | clock-pin slew at most 60 ps at TT (sign-off's bar for ASAP7) | `core_clk` at SS: insertion 447 to 552 ps, skew 105 ps; worst register clock-pin slew 40.0 ps at TT, no pin over (79.9 ps and 61 pins in run 011); port register skew 35.0 ps against 58.8 at SS; `ring_clk` at SS 153 to 185 ps, skew 32 ps (`make clock-report`) | run 013 |
-| power on the workload | | 52.3 mW at TT, 31.4 mW of it in the macros and 9.9 mW in the clock network | run 013, sign-off `power` |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed. The one failure is run 011's clocks row in `signoff/pending`, under which nothing failed any more, and the row was removed. Routing, lvs, slack and electrical are open, with their rows in `signoff/pending`. | run 013, `make signoff` started at commit 459679c |
+| routing | no overflow, routed clean | global route with no overflow at per-layer reserves; detailed route left 1 marker after 24 iterations in 1 h 41 min (15 in run 013). Sign-off's routing check reads that marker, a short on M3 between VSS and a signal net where the net crosses a supply stack, and its LVS the same short. Its DRC deck found no marker in the 99 of 494 windows that it ran on. | run 015, `make signoff` |
+| clock tree | clock-pin slew at most 60 ps at TT (sign-off's bar for ASAP7) | `core_clk` at SS: insertion 446 to 537 ps, skew 91.5 ps; worst register clock-pin slew 36.2 ps at TT, no pin over; sign-off's port register skew 29.5 ps; `ring_clk` at SS 157 to 178 ps, skew 21.4 ps (`make clock-report`) | run 015 |
+| power on the workload | | 52.3 mW at TT | run 015, sign-off `power` |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks passed. Routing, lvs, slack and electrical are open, each with its row in `signoff/pending`. | run 015, `make signoff` started at commit 46cf0b1 |
 
 The planned size is about 150,000 cells at 64 segments, three times the
 first estimate of 50,000. The per-slot arrival stamps that exact wildcard
@@ -108,6 +108,9 @@ sign-off's at each corner (-0.564 ns at SS, -0.343 ns at TT, -0.254 ns at
 FF). The repair stage's output was marked up to date with `make -t` before
 the final stage, because run 013 used the route in its place
 (`5_3_eco.txt` in the stage folder says so; run 013's folder is now `build/villena_tmu_013`).
+For run 015, `make signoff` built the abstract, netlist, SDC and pin order
+(the pin order again equal to the committed one); its timing models and
+`make handoff-open` were not run, so run 013's models are the latest.
 
 ## Documents
 
@@ -139,31 +142,38 @@ their limits. Each macro now has a clock buffer of its own
 iteration and is 38% shorter than run 011's, and its detailed route left 15
 markers after 24 iterations in 1 hour 38 minutes.
 
-The last whole sign-off run, run 013's, ended SIGNOFF FAIL with 24 checks
-passed. The one failure was run 011's clocks row in `signoff/pending`, under
-which nothing failed any more, and the row was removed. What is open stands
-in `signoff/pending`: 15 routing markers and 2 shorts in LVS, all between a
-supply and signal nets in the summary array, setup -0.564 ns and hold
--0.010 ns, and 108 slew misses. The block is not signed off.
+The setup misses of run 013 came from broadcasts of about a thousand loads
+(the era and arrival signals of the summary array), which the placement's
+repair buffered as chains along their Steiner trees, up to fourteen buffers
+deep. Run 014 set a fanout limit of 32 for that repair, which built the
+broadcasts as trees by region (-0.268 ns at the global route, against
+-0.500 ns for run 013), but it also split the 749 nets of 33 to 128 loads.
+Its route grew 12%, and its detailed route still had 211 markers in its
+22nd iteration and was stopped (`runs/014-fanout-limit.rst`). Run 015 sets
+the limit at 128, so that only the 53 nets of more loads become trees: at
+the global route -0.354 ns, one slew miss and a route as long as run 013's,
+and its detailed route left one marker after 24 iterations in 1 hour 41
+minutes (`runs/015-fanout-128.rst`). The flow at HEAD is run 015's. Its
+stages up to the route were made in a scratch folder with a copy of the
+flow of commit d1d38d7 and linked into the stage folder (the record says
+how); run 014's stages are in `build/villena_tmu_014` and run 013's in
+`build/villena_tmu_013`.
 
-The setup misses come from broadcasts of over a thousand loads (the era and
-arrival signals of the summary array), which the placement's repair buffers
-as chains along their Steiner trees, up to fourteen buffers deep. A trial
-with a fanout limit in the placement's repair (trial 014 in run 013's
-record) built them as trees by region and reached -0.268 ns at the global
-route, against -0.500 ns for run 013. The flow now carries that limit, so
-it no longer rebuilds run 013's layout, which was built by the flow of
-commit 459679c. Run 014 ran it to the global route with the same figures
-as the trial (`runs/014-fanout-limit.rst`). Its detailed route fell more
-slowly than run 013's (386 markers after 13 iterations) and was stopped
-unfinished at the end of the session.
+The last whole sign-off run, run 015's, ended SIGNOFF OPEN with 25 checks
+passed. What is open stands in `signoff/pending`: one routing marker and
+one LVS short, both the same short between VSS and a signal net of the
+summary array, setup -0.376 ns at SS and -0.075 ns at TT, hold -0.035 ns at
+FF, and 71 slew misses at SS. The repair stage was not run on it. The block
+is not signed off.
 
 The repair stage on the routed parasitics (`make eco`) is meant for the
-last timing and slew misses. In runs 011 and 013 it was not run, and the
-final layout was built with the route standing in for its output
-(`5_3_eco.txt` in the stage folder says so; run 013's folder is now `build/villena_tmu_013`). Five tries on run 011's route
-are in `runs/012-repair-on-the-route.rst`. None finished its detailed route,
-because about 18,000 nets had to be routed again.
+last hold and slew misses. It now runs only the slew, load and hold repair,
+since on run 013's route these alone touched 3,087 nets (trial E7 in
+`runs/013-placed-fanout-trees.rst`), where run 012's setup repair had
+touched about 18,000. In runs 011, 013 and 015 it was not run, and the final
+layout was built with the route standing in for its output (`5_3_eco.txt` in
+the stage folder says so). Five tries on run 011's route are in
+`runs/012-repair-on-the-route.rst`; none finished its detailed route.
 
 Two mutants of the control draw survive the bench. By the reasoning below,
 which is not a proof, neither changes any port in any cycle. With the bank 0
@@ -177,7 +187,7 @@ Both stand as weaknesses of the bench.
 The block is one level, with no hardened block inside it, so flat timing
 across levels does not apply.
 
-Detailed routing of this design peaked at 47.6 GB on 14 threads in its
-first two iterations, with up to 23 GB of swap beside it on a 47 GB machine,
-and at 36.5 GB from the sixth iteration on (run 013). Other thread counts
-were not measured. The whole flow with the sign-off run takes about 4 hours.
+Detailed routing of this design peaked at 47.6 to 47.7 GB on 14 threads in
+its first iterations, with 23 to 31 GB of swap beside it on a 47 GB machine
+(runs 013, 014 and 015). Other thread counts were not measured. The whole
+flow with the sign-off run takes about 4 hours.
