@@ -107,7 +107,7 @@ $(STAGE_DIR)/5_2_route.odb: $(STAGE_DIR)/5_1_grt.odb \
 eco: $(STAGE_DIR)/5_3_eco.odb
 
 $(STAGE_DIR)/5_3_eco.odb: $(STAGE_DIR)/5_2_route.odb \
-    $(call stamps,$(OPENROAD_COMMON) flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/eco_timing.tcl flow/villena_tmu/eco.tcl flow/lib/report.tcl)
+    $(call stamps,$(OPENROAD_COMMON) flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/eco_timing.tcl flow/villena_tmu/detail.tcl flow/villena_tmu/eco.tcl flow/lib/report.tcl)
 	$(call run_stage,$(FLOW_ENV) EXTRACT_DB=$< EXTRACT_SPEF=$(STAGE_DIR)/5_3_eco_routed.spef \
 	  $(OPENROAD) flow/lib/extract.tcl,$(STAGE_DIR)/5_3_eco_extract.log)
 	$(call run_stage,$(FLOW_ENV) $(OPENROAD) flow/lib/eco.tcl,$(STAGE_DIR)/5_3_eco.log)

@@ -1,4 +1,5 @@
 source $::env(BLOCK_DIR)/setup.tcl
+source $::env(BLOCK_DIR)/detail.tcl
 source $::env(BLOCK_DIR)/eco.tcl
 source $::env(FLOW_DIR)/lib/views.tcl
 source $::env(FLOW_DIR)/lib/checks.tcl

@@ -31,55 +31,20 @@ proc reroute {net} {
   }
 }
 
-# A pin whose access is blocked by the kept wiring of its neighbours: every signal net of the cells within
-# eco_access_margin of its cell is routed again.
-proc reroute_around {iterm} {
-  global eco_access_margin
-  set block [ord::get_db_block]
-  set margin [expr {int($eco_access_margin * [$block getDbUnitsPerMicron])}]
-  set box [[$iterm getInst] getBBox]
-  set x_low [expr {[$box xMin] - $margin}]
-  set y_low [expr {[$box yMin] - $margin}]
-  set x_high [expr {[$box xMax] + $margin}]
-  set y_high [expr {[$box yMax] + $margin}]
-  set nets [dict create]
-  foreach inst [$block getInsts] {
-    set other [$inst getBBox]
-    if {[$other xMax] < $x_low || [$other xMin] > $x_high || [$other yMax] < $y_low || [$other yMin] > $y_high} continue
-    foreach other_iterm [$inst getITerms] {
-      set net [$other_iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  foreach net [dict values $nets] {
-    reroute $net
-  }
-  return [dict size $nets]
-}
-
-# The router stops on pins that it finds without an access point (DRT-1231), even on nets that were not touched,
-# and it fails the same way on the same input. The nets around those pins are then routed again too, and the
-# route restarts.
+# In a new session the detailed router routes every net again from its guides, and the wires that it finds in
+# the database stand in its way: kept wires made it stop on untouched pins without access point (DRT-1231) and
+# leave thousands of markers (run 016's record). So every signal wire is destroyed here and the guides are kept,
+# those of the global route for the nets that the repair left and the boxes above for the rest.
 proc route_repaired {} {
-  global out stage eco_route_iterations eco_route_attempts
-  set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $out/reports/${stage}_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} return
-    set pin_names [regexp -all -inline {DRT-1231\] Pin \S+ does not have access point} $output]
-    if {$attempt >= $eco_route_attempts || ![llength $pin_names]} {
-      utl::error FLW 102 "detailed route failed: $message"
-    }
-    foreach line $pin_names {
-      regexp {Pin (\S+) does} $line -> pin_name
-      set iterm [$block findITerm $pin_name]
-      if {$iterm eq "NULL"} { utl::error FLW 103 "no pin $pin_name in the database" }
-      set count [reroute_around $iterm]
-      utl::warn FLW 104 "$pin_name has no access point, so the $count nets of the cells around it are routed again"
-    }
+  global out stage route_end_iterations
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    odb::dbWire_destroy $wire
+    incr destroyed
   }
+  utl::info FLW 118 "$destroyed signal wires destroyed, guides kept, for the detailed route"
+  detailed_route -output_drc $out/reports/${stage}_drc.rpt -droute_end_iter $route_end_iterations -verbose 1
 }

@@ -1,18 +1,13 @@
-# Timing and slew repair on the routed layout's extracted parasitics, then an incremental route of the nets that
-# the repair touched. Apart from setup.tcl, so that a change here repeats the repair alone.
+# Timing and slew repair on the routed layout's extracted parasitics, then a new detailed route on the global
+# route's guides. Apart from setup.tcl, so that a change here repeats the repair alone.
 # The stage times all three corners, so that its hold repair sees TT too (run 015: hold -0.028 ns at TT on 74
 # endpoints beside -0.035 ns at FF).
 set view_corners {ss SS tt TT ff FF}
 # Repair steps (design, vt, setup, hold). The resizer's setup repair is left out: on run 013's route the slew and
 # hold repair alone added 1,599 cells and touched 3,087 nets (trial E7), where the setup repair of run 012 had
-# added about 10,200 cells and touched about 18,000 nets, more than the stage's detailed route could finish in a
-# session. Setup is repaired by threshold voltage instead, which keeps every wire. The slew and hold repairs are
-# left out until the stage's route can take their cells: on run 015's route the slew and hold repair changed 693
-# cells and 1,322 nets (672 hold buffers), and the hold repair alone 633 cells and 1,211 nets (630 hold buffers).
-# Both times the detailed route stopped on the same scan-enable pins of nets that the repair had not touched (no
-# access point), and after three such restarts in one session it stayed near 8,700 markers from its seventh
-# iteration on (run 016's record).
-set eco_repair {vt}
+# added about 10,200 cells and touched about 18,000 nets. Setup is repaired by threshold voltage instead, which
+# keeps every pin where it was.
+set eco_repair {design vt hold}
 set eco_setup_limits {-repair_tns 100 -max_passes 20 -skip_last_gasp}
 # Vt repair: rounds, violating endpoints taken a round, and the share of super-low-Vt cells that it stops at,
 # below the specification's 28%.
@@ -21,8 +16,10 @@ set eco_vt_paths 2000
 set eco_vt_share 0.25
 # Hold margin on the routed parasitics (ps): the repair works on the same extraction as sign-off (run 013's
 # slacks before the repair equalled sign-off's), so the 10 ps of the earlier stages, which cover the estimate,
-# would only add buffers (1,358 endpoints within 10 ps on run 013's route against 83 below zero).
-set eco_hold_margin 3
+# would only add buffers (1,358 endpoints within 10 ps on run 013's route against 83 below zero). It is more than
+# the 3 ps that cleared every endpoint in a probe on the route as it was, since the stage's detailed route lays
+# every wire again.
+set eco_hold_margin 6
 # Endpoints that the hold repair leaves get a buffer in front of the pin: its cell, the rounds, and the setup
 # slack (ps) that the pin must keep for it.
 set eco_hold_buffer BUFx2_ASAP7_75t_L
@@ -32,15 +29,10 @@ set eco_hold_setup_room 50
 # buffers, cloning gates and swapping pins would change nets whose cells stay as they are.
 set eco_moves {-skip_buffer_removal -skip_gate_cloning -skip_pin_swap}
 # Markers the route left (its DRC report): whether their nets are routed again, and reach and shift of the cells
-# moved off a supply stack (um). Off for now: with nothing else to reroute, the stage then keeps the route as it is
-# and does not start the detailed router, whose restarts on pins without access point (run 016's record) the
-# marker's 10 nets alone brought on again.
-set eco_route_markers 0
+# moved off a supply stack (um).
+set eco_route_markers 1
 set eco_marker_reach 1.0
 set eco_marker_shift 1.0
-set eco_route_iterations 16
-set eco_route_attempts 6
-set eco_access_margin 1.0
 # Guides of the rerouted nets: the box of the pins widened by a gcell or two, up to M4 for a net shorter than
 # 60 um and to the top signal layer for a longer one.
 set eco_guide_margin 1.2
