@@ -208,7 +208,7 @@ while {[llength $frontier]} {
     }
   }
 }
-# what a net reaches through buffers: output ports and scan inputs
+# what a net reaches through buffers and hold buffers: output ports and scan inputs
 proc sinks {net} {
   set found {}
   foreach bterm [$net getBTerms] {
@@ -217,7 +217,7 @@ proc sinks {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       lappend found {*}[sinks [[$inst findITerm Y] getNet]]
     } elseif {[[$iterm getMTerm] getName] eq "SI"} {
       lappend found scan $inst
