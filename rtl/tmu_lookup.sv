@@ -110,9 +110,12 @@ module tmu_lookup #(
     end
   end
 
-  // each entry also keeps its communicator one-hot, which selects the bin table row
+  // Each entry also keeps its communicator one-hot, which selects the bin table row. An empty entry loads the
+  // port's fields whether or not lkp_valid is asserted, since only queue_count says which entries hold a lookup.
+  // This keeps lkp_valid off the enables of about 250 flops, where its 590 ps input budget left no time for the
+  // buffer tree.
   always_ff @(posedge clk) begin
-    if (push & ((queue_count == 2'd0) | ((queue_count == 2'd1) & pop))) begin
+    if ((queue_count == 2'd0) | ((queue_count == 2'd1) & pop)) begin
       queue_head <= lkp_fields;
       queue_head_select <= 32'd1 << lkp_fields[88:84];
     end else if (pop) begin
@@ -122,7 +125,7 @@ module tmu_lookup #(
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (lkp_ready) begin
       queue_tail <= lkp_fields;
       queue_tail_select <= 32'd1 << lkp_fields[88:84];
     end
@@ -837,9 +840,18 @@ module tmu_lookup #(
   assign staying_segment = (issue & (allocate_pointer == decide_pointer)) ? issue_segment : decider_segment;
   assign following_segment = (issue & (allocate_pointer == following_pointer)) ? issue_segment : context_segment[following_pointer];
 
+  // Both one-hot selects are decoded ahead of the late decide, which then only gates them. The choice is written
+  // as gates, not as a multiplexer, since synthesis would otherwise share one decoder behind the multiplexer and
+  // put the decoder after decide again.
+  logic [SEGMENTS-1:0] staying_select;
+  logic [SEGMENTS-1:0] following_select;
+
+  assign staying_select = SEGMENTS'(1) << staying_segment;
+  assign following_select = SEGMENTS'(1) << following_segment;
+
   always_ff @(posedge clk) begin
     decided_next_segment <= decide ? following_segment : staying_segment;
-    decided_next_select <= decide ? (SEGMENTS'(1) << following_segment) : (SEGMENTS'(1) << staying_segment);
+    decided_next_select <= (following_select & {SEGMENTS{decide}}) | (staying_select & {SEGMENTS{~decide}});
   end
   assign decided_update = decision_valid & (decision_remove | decision_rebuild);
   assign decided_segment = decision_segment;
