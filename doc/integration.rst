@@ -9,12 +9,13 @@ places each of them as a hard block from the views below. The ports and
 registers are described in the Villena-TMU interface document, and the
 construction of the block in the Villena-TMU block plan.
 
-The block is not signed off. The latest whole sign-off run, run 016's,
+The block is not signed off. The latest whole sign-off run, run 017's,
 ended SIGNOFF OPEN with 25 checks passed. The items that it left open
 (routing, LVS, setup and hold, and slew) are listed in ``signoff/pending``.
-Run 016's layout is run 015's route with 2,593 cells changed to their
-super-low-Vt flavour by the repair stage.
-The timing models were written from run 016's layout; other figures in
+Its layout has 74 routing markers and a short between VDD and VSS, so the
+views were not rebuilt from it. The timing models were written from run
+016's layout, which is run 015's route with 2,593 cells changed to their
+super-low-Vt flavour by the repair stage; other figures in
 this document are those of run 013 unless a run is named.
 Release 1.0 carried run 011's layout, and its notes keep that run's
 figures.

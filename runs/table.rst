@@ -520,3 +520,30 @@ SS for setup and at FF for hold, areas in um2.
      - 0
      - none in 99 of 494 windows; 1 routing marker
      - 25,900 (171,150 cells), 65.0%
+   * - 017
+     - run 015's route; repair stage with slew, Vt and hold repair, every signal wire destroyed and the guides kept
+     - repair stage: 1,057 cells and 2,010 nets changed, detailed route of 24 iterations in 2 h 55 min on 12 threads
+     - -0.224
+     -
+     - 0 (stage's own hold step)
+     -
+     - 74 router markers (run 015's route: 1)
+     -
+   * - 017
+     - same
+     - ``make signoff`` at commit 405faba, SIGNOFF OPEN (25 passed; routing, lvs, slack and electrical open)
+     - -0.229
+     - -43.9
+     - -0.002
+     - 0
+     - none in 99 of 494 windows; 74 routing markers, 41 shorts
+     - 25,977 (172,204 cells), 65.1%
+   * - 018
+     - RTL of commit d8a45cb (lookup queue enables, next segment select), 140,477 cells
+     - global route
+     - -0.360
+     - -107.169
+     - -0.010
+     - 0
+     -
+     - 28,913 (65.2%)

@@ -9,35 +9,38 @@ oldest entries. The block is one flat ASAP7 layout, `villena_tmu`, for 850 MHz
 at SS (0.63 V, 100 C), with eight `fakeram7_128x64` macros in four bank tiles
 on its east side. The NIC carries four copies.
 
-![routed layout of run 015, which run 016 keeps wire for wire](runs/015-route.png)
+![routed layout of run 017, the repair stage's new detailed route](runs/017-route.png)
 
 ## Targets and results
 
-The block is not signed off. Rows that name run 016's `make signoff` come
-from the whole sign-off run started at commit bc8681a on run 016's final
-layout (run 015's route with the repair stage's threshold-voltage swaps),
-rows that name run 015 from the one started at commit 46cf0b1, and rows
-that name run 013 from the one started at commit 459679c. Release 1.0 (`doc/release-1.0.rst`) was built on run 011's layout,
+The block is not signed off. Rows that name run 017's `make signoff` come
+from the whole sign-off run started at commit 405faba on run 017's final
+layout (run 015's placement and clock tree, the repair stage's slew,
+threshold-voltage and hold repairs, and a new detailed route), rows that
+name run 016 from the one started at commit bc8681a, and rows that name
+run 013 from the one started at commit 459679c. These runs are of the RTL
+before commit d8a45cb, which changed the lookup unit and was taken only to
+the global route (run 018). Release 1.0 (`doc/release-1.0.rst`) was built on run 011's layout,
 whose figures its notes keep.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| specific-source latency, match in the first row read | at most 6 cycles | 6 cycles on the RTL and on run 016's final netlist (`FIGURE specific_latency_cycles`, idle-block directed test, four starts each) | bench `latency` and sign-off `gatesim` in run 016's `make signoff` |
-| wildcard-source latency, match in the first row read | at most 10 cycles | 10 cycles on the RTL and on run 016's final netlist (`FIGURE wildcard_latency_cycles`) | same run |
+| specific-source latency, match in the first row read | at most 6 cycles | 6 cycles on the RTL and on run 017's final netlist (`FIGURE specific_latency_cycles`, idle-block directed test, four starts each), and 6 on the RTL of commit d8a45cb | bench `latency` and sign-off `gatesim` in run 017's `make signoff`; bench in run 018 |
+| wildcard-source latency, match in the first row read | at most 10 cycles | 10 cycles on the RTL and on run 017's final netlist (`FIGURE wildcard_latency_cycles`), and 10 on the RTL of commit d8a45cb | same runs |
 | sustained throughput, 64 segments | 5.0 cycles a pair | 5.00 cycles a pair | bench `workload` |
-| `core_clk` at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, no negative slack | routed, sign-off's extraction, after the repair stage's threshold-voltage swaps: WNS -0.230 ns, 426 of 56,908 endpoints, 42.7 ns in all (run 015 without them: -0.376 ns, 1,124 endpoints); TT -0.075 ns (72 endpoints), FF passes | run 016, `make signoff` |
-| hold at FF | no negative slack | routed, sign-off's extraction, the repair stage's hold repair left out: -0.035 ns, 187 endpoints (-0.028 ns at TT on 74, -0.015 ns at SS on 17; run 013: -0.010 ns at FF on 83); recovery passes | run 016, `make signoff` |
-| slew and load | the Liberty and SDC limits (320 ps slew at SS) | 45 pins over the slew limit at SS (worst 0.370 ns), 3 at TT and 4 at FF; no capacitance miss (run 015: 71, 3 and 4) | run 016, `make signoff` |
-| cell count | about 150,000 at 64 segments (ceiling 300,000) | 140,857 after synthesis and 171,150 placed | run 016, sign-off and `make check-final` |
-| outline, fixed at RTL freeze | 1.4 to 1, 56% starting utilization | die 257.742 x 186.570 um (48,087 um2), core 249.102 x 177.930 um (1.40, 44,323 um2), 53.6% at the floorplan and 65.0% final (the frozen netlist filled 55.9%) | run 016, `make check-final` |
-| SLVT share | at most 28% of cells | 1.9% (3,235 of 171,150) | run 016, `make check-final` |
-| static IR drop | 3% per rail | VDD 1.03% (7.2 mV), VSS 1.46% (10.2 mV), sign-off's drop figure at TT, on the workload's power with 1.5 mW a macro, fed at the 23 M9 pin shapes of each supply | run 016, sign-off `ir` |
+| `core_clk` at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, no negative slack | routed, sign-off's extraction, after the repair stage: WNS -0.229 ns, 467 of 56,908 endpoints, 43.9 ns in all (run 015 without the stage: -0.376 ns, 1,124 endpoints); TT -0.074 ns (72 endpoints), FF passes | run 017, `make signoff` |
+| hold at FF | no negative slack | routed, sign-off's extraction, after the repair stage's hold repair: -0.002 ns on 1 endpoint (a scan input in the summary array), TT and SS pass (run 016 without the hold repair: -0.035 ns on 187 endpoints); recovery passes | run 017, `make signoff` |
+| slew and load | the Liberty and SDC limits (320 ps slew at SS) | 1 pin over the slew limit at SS (0.322 ns, in the scoreboard), none at TT and FF; no capacitance miss (run 016: 45, 3 and 4) | run 017, `make signoff` |
+| cell count | about 150,000 at 64 segments (ceiling 300,000) | 140,857 after synthesis and 172,204 placed; at commit d8a45cb the synthesis log counts 140,477, against 140,865 for the RTL before it | run 017, sign-off and `make check-final`; run 018 |
+| outline, fixed at RTL freeze | 1.4 to 1, 56% starting utilization | die 257.742 x 186.570 um (48,087 um2), core 249.102 x 177.930 um (1.40, 44,323 um2), 53.6% at the floorplan and 65.1% final (the frozen netlist filled 55.9%) | run 017, `make check-final` |
+| SLVT share | at most 28% of cells | 1.9% (3,222 of 172,204) | run 017, `make check-final` |
+| static IR drop | 3% per rail | VDD 1.03% (7.2 mV), VSS 1.46% (10.2 mV), sign-off's drop figure at TT, on the workload's power with 1.5 mW a macro, fed at the 23 M9 pin shapes of each supply | run 017, sign-off `ir` |
 | line and branch coverage, all bench runs together | at least 90% each | lines 100% (913 of 913), branches 99.7% (359 of 360). The one arm not reached is the saturation of the error counters at 0xFFFF, which needs 65,536 counted events, more than the 40 s of bench time allow. Two points that no input reaches are excluded, with their reasons, in the sign-off configuration. | run 013, `make signoff` |
 | bench run time, twelve runs together | under 40 s | 32.2 s, and 38.3 s in an earlier run of the same sources on a busier machine | `signoff run signoff/villena_tmu.toml --only bench -j 4` at commit efe91bc |
-| routing | no overflow, routed clean | global route with no overflow at per-layer reserves; detailed route left 1 marker after 24 iterations in 1 h 41 min (15 in run 013), and the repair stage kept that route (run 016). Sign-off's routing check reads that marker, a short on M3 between VSS and a signal net where the net crosses a supply stack, and its LVS the same short. Its DRC deck found no marker in the 99 of 494 windows that it ran on. | runs 015 and 016, `make signoff` |
-| clock tree | clock-pin slew at most 60 ps at TT (sign-off's bar for ASAP7) | `core_clk` at SS: insertion 446 to 537 ps, skew 91.5 ps; worst register clock-pin slew 36.2 ps at TT, no pin over; sign-off's port register skew 29.5 ps; `ring_clk` at SS 157 to 178 ps, skew 21.4 ps (`make clock-report`) | run 016 |
-| power on the workload | | 52.4 mW at TT (52.3 mW in run 015, before the Vt swaps) | run 016, sign-off `power` |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks passed. Routing, lvs, slack and electrical are open, each with its row in `signoff/pending`. | run 016, `make signoff` started at commit bc8681a |
+| routing | no overflow, routed clean | global route with no overflow at per-layer reserves. Run 015's detailed route left 1 marker after 24 iterations in 1 h 41 min. The repair stage's new detailed route on its guides, with 1,057 cells changed, left 74 after 24 iterations in 2 h 55 min on 12 threads, 70 of them in one window of the summary array. Sign-off's routing check reads those 74, 41 of them shorts, and its LVS 3 groups of shorted nets, one of them joining VDD and VSS. Its DRC deck found no marker in the 99 of 494 windows that it ran on. | run 017, `make signoff` |
+| clock tree | clock-pin slew at most 60 ps at TT (sign-off's bar for ASAP7) | `core_clk` at SS: insertion 447 to 538 ps, skew 90.7 ps; worst register clock-pin slew 36.3 ps at TT, no pin over; `ring_clk` at SS 157 to 178 ps, skew 21.7 ps (`make clock-report`) | run 017 |
+| power on the workload | | 52.4 mW at TT (52.4 mW in run 016) | run 017, sign-off `power` |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks passed. Routing, lvs, slack and electrical are open, each with its row in `signoff/pending`. | run 017, `make signoff` started at commit 405faba |
 
 The planned size is about 150,000 cells at 64 segments, three times the
 first estimate of 50,000. The per-slot arrival stamps that exact wildcard
@@ -97,8 +100,11 @@ sign-off run's `rebuilt` check holds it equal to the one just built.
 power for the team that places the block. The views carry the layout as it
 stands, which is not signed off.
 
-`make handoff-open FLOW_THREADS=14` built the views from run 016's final
-database after its sign-off run: the abstract, netlist, SDC and pin order
+The timing models were last built and read back from run 016's final
+database, whose route has one short against run 017's 74 markers and
+supply short; they were not rebuilt from run 017. `make handoff-open
+FLOW_THREADS=14` built the views from run 016's final database after its
+sign-off run: the abstract, netlist, SDC and pin order
 within `make signoff` (the pin order equal to the committed one, sign-off's
 `rebuilt` check), and the SS, TT and FF timing models one after another in
 about 5 minutes. The fresh sessions then read the views in about 5 minutes.
@@ -122,9 +128,11 @@ cell; that this accounts for the difference was not checked.
 
 ## Status
 
-The RTL is frozen at commit 79ca224: the RTL and the file list have not
-changed since, and later changes need a reason from a report, a review or a
-failing test. The outline is fixed with it (die 257.742 x 186.570 um, core
+The RTL was frozen at commit 79ca224, and later changes need a reason from
+a report, a review or a failing test. It has changed once since, at commit
+d8a45cb, in two statements of the lookup unit, for the worst setup paths of
+runs 016 and 017 (`runs/018-lookup-late-enables.rst`). The ports behave as
+before. The outline is fixed with it (die 257.742 x 186.570 um, core
 249.102 x 177.930 um). The RTL passes all twelve bench runs, the mutant check
 and the coverage check.
 
@@ -158,24 +166,37 @@ how); run 014's stages are in `build/villena_tmu_014` and run 013's in
 `build/villena_tmu_013`.
 
 Run 016 ran the repair stage on run 015's route
-(`runs/016-routed-repair.rst`), and the flow at HEAD is run 016's. The
-stage now repairs setup by threshold voltage alone: the cells on the worst
+(`runs/016-routed-repair.rst`). The stage repairs setup by threshold
+voltage: the cells on the worst
 paths change to their super-low-Vt flavour, which has the same pins, so
 every wire stays (2,593 cells, setup at SS from -0.376 ns to -0.230 ns, in
 6 minutes 25 seconds). The resizer's own Vt move could not be used, since
-it crashed the session on its first swap. The stage's slew and hold
-repairs are left out for now: with them, on this route, its detailed route
-stopped three times on scan-enable pins that no change had touched, the
-same three pins even when only 10 nets were rerouted, and after those
-restarts it stayed near 8,700 markers. The stage therefore keeps the route
-as it is when no net changes, and run 016's final layout is run 015's
-route with the swapped cells.
+it crashed the session on its first swap. With its slew and hold
+repairs too, its detailed route stopped three times on scan-enable pins
+that no change had touched.
 
-The last whole sign-off run, run 016's, ended SIGNOFF OPEN with 25 checks
-passed. What is open stands in `signoff/pending`: one routing marker and
-one LVS short, both the same short between VSS and a signal net of the
-summary array, setup -0.230 ns at SS and -0.075 ns at TT, hold -0.035 ns at
-FF, and 45 slew misses at SS. The block is not signed off.
+In a new session the router routes every net again from its guides, so
+run 017 (`runs/017-repair-full-route.rst`) destroys every signal wire and
+keeps the guides, and the route no longer stopped. With its slew, threshold-voltage and hold repairs
+(1,036 hold buffers) and the last marker's net rerouted, its route finished
+in 2 hours 55 minutes. The flow at commit 405faba is run 017's. Hold came
+to -0.002 ns on one endpoint and the slew misses to one, but the route left
+74 markers where run 015's had left one: 70 lie in one crowded window of
+the summary array, which took 415 of the hold buffers.
+
+The last whole sign-off run, run 017's, ended SIGNOFF OPEN with 25 checks
+passed. What is open stands in `signoff/pending`: 74 routing markers and 3
+LVS short groups (one joining VDD and VSS) from the new route, setup
+-0.229 ns at SS and -0.074 ns at TT, hold -0.002 ns at FF on one endpoint,
+and one slew miss at SS. Run 016's layout had one short and no supply
+short, but 187 hold and 45 slew misses. The block is not signed off.
+
+Run 018 took the RTL of commit d8a45cb, which keeps `lkp_valid` off the
+lookup queue's enables and decodes the next segment select ahead of the
+late `decide`, to the global route: no overflow, the `lkp_valid` paths
+gone, and TNS at SS down from -117.3 to -107.2 ns there, with the worst
+slack (-0.360 ns) now on the buffer chains of `decide`'s net. HEAD's RTL
+has not been routed in detail or signed off.
 
 Two mutants of the control draw survive the bench. By the reasoning below,
 which is not a proof, neither changes any port in any cycle. With the bank 0
@@ -191,7 +212,7 @@ across levels does not apply.
 
 Detailed routing of this design peaked at 47.6 to 47.7 GB on 14 threads in
 its first iterations, with 23 to 31 GB of swap beside it on a 47 GB machine
-(runs 013, 014 and 015), and the repair stage's detailed route peaked at
-47.7 GB in its first iteration too (run 016). Other thread counts were not
-measured. The whole
-flow with the sign-off run takes about 4 hours.
+(runs 013, 014 and 015), and at 47.5 GB on 12 threads (run 017). The
+memory barely follows the thread count, so the route goes into swap at
+either count here. The whole flow with the repair stage's route and the
+sign-off run takes about 7 hours.
