@@ -169,12 +169,20 @@ The verdict was SIGNOFF OPEN, with 25 checks passed and routing, lvs, slack
 and electrical open under their rows in ``signoff/pending``, which now carry
 this run's figures. Sign-off's own figures are in ``runs/signoff.csv``.
 
+Trial H3 ran the stage's repair alone (no route) with a 3 ps hold margin:
+672 hold buffers, 340 of them in the same window. So most of the window's
+buffers come from its own endpoints, not from the margin. Of the new
+buffers in the window, 186 drive another hold buffer, 58 a register's D
+pin and 14 a scan input, so the repair builds chains of small buffers
+there.
+
 What is left
 ------------
 
 - Routing: the hold buffers should be kept out of the summary array's
-  crowded window, or that window given more room before the route, so that
-  the new route is as clean as the first one. The guides of the touched
+  crowded window, be fewer there (delay cells of more delay in place of
+  chains of buffers), or that window given more room before the route, so
+  that the new route is as clean as the first one. The guides of the touched
   nets are boxes; the global router's incremental mode was not tried.
 - Setup is still limited by the lookup unit's late enables (run 018's
   record has the change in the RTL that takes the worst of them out).
