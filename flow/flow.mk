@@ -76,7 +76,7 @@ $(STAGE_DIR)/3_1_global_place.odb: $(STAGE_DIR)/2_floorplan.odb $(call stamps,$(
 	$(call run_stage,$(FLOW_ENV) $(OPENROAD) flow/lib/global_place.tcl,$(STAGE_DIR)/3_1_global_place.log)
 
 $(STAGE_DIR)/3_place.odb: $(STAGE_DIR)/3_1_global_place.odb \
-    $(call stamps,$(OPENROAD_COMMON) flow/lib/place.tcl flow/lib/report.tcl)
+    $(call stamps,$(OPENROAD_COMMON) flow/lib/place.tcl flow/lib/fanout.tcl flow/lib/report.tcl)
 	$(call run_stage,$(FLOW_ENV) $(OPENROAD) flow/lib/place.tcl,$(STAGE_DIR)/3_place.log)
 	@cat $(STAGE_DIR)/reports/3_place_metrics.txt
 

@@ -13,7 +13,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $place_dont_use
 
 source $::env(BLOCK_DIR)/clock.tcl
-scan_reorder $scan_chains
 # The rows are full to the placer's density, so the cells added from here on are legalized without padding.
 proc unpad_new_cells {} {
   set_placement_padding -global -left $::place_padding -right $::place_padding
@@ -29,6 +28,9 @@ detailed_placement -max_displacement $legalize_displacement
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
+# the chains' order needs the tree's arrivals
+scan_reorder $scan_chains $scan_latency_band
+estimate_parasitics -placement
 report_clock_latency -include_internal_latency > $out/reports/${stage}_latency.txt
 
 # The reordered chains and the tree leave new long wires: run 009 had 631 slew misses here against 8 placed.
@@ -36,7 +38,9 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 unset_dont_use $fast_cells
 repair_timing -setup -setup_margin $setup_margin {*}$repair_timing_limits
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+set_dont_use $hold_cells
 # After the hold repair the bottom-left corner's rows cannot take the new cells even unpadded (run 011), so the
 # last legalization lets every cell close up to its neighbours.
 set_placement_padding -global -left 0 -right 0

@@ -77,7 +77,9 @@ if {"setup" in $eco_repair} {
   repair_timing -setup -setup_margin $setup_margin {*}$eco_setup_limits {*}$eco_moves
 }
 if {"hold" in $eco_repair} {
+  unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin {*}$eco_moves
+  set_dont_use $hold_cells
   utl::info FLW 117 "[mend_hold] hold buffers inserted in front of single endpoints"
 }
 

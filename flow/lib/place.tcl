@@ -1,6 +1,7 @@
 source $::env(BLOCK_DIR)/setup.tcl
 source $::env(FLOW_DIR)/lib/views.tcl
 source $::env(FLOW_DIR)/lib/checks.tcl
+source $::env(FLOW_DIR)/lib/fanout.tcl
 set out $::env(STAGE_DIR)
 set stage 3_place
 set_thread_count $::env(THREADS)
@@ -40,6 +41,10 @@ estimate_parasitics -placement
 # broadcast of a thousand loads as a chain along its Steiner tree, fourteen buffers deep (run 013). The limit is
 # set here and not in the SDC, so sign-off does not hold the clock tree to it.
 set_max_fanout $repair_max_fanout [current_design]
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+# chains of the repair on nets under the fanout limit become trees by location, and the repair runs again on them
+rebuild_chained_nets $tree_buffer $tree_max_loads $tree_group $tree_span $tree_slack_levels
+estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 [get_ports $held_inputs]
 repair_tie_fanout -separation 2 $tie_low_port

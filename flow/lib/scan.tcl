@@ -161,10 +161,18 @@ proc chain_cells {block port} {
 }
 
 # After the clock tree, each chain visits the flops of one clock net together, so that a shift from one flop to the
-# next rarely crosses a skew and needs no hold buffer. Groups keep the order of their mean position along the chain.
+# next rarely crosses a skew. Where it does cross, from one leaf net to the next, the hold check sees the skew of the
+# two leaves, and at the tree stage of run 018 the 7,342 crossings took all 8,797 hold buffers on scan inputs
+# while the 20,247 shifts within a leaf took none. So with band set (ps), the chain visits its groups band by band
+# of clock arrival (the slow corner's, as the session gives it), latest band first, and within a band in the order
+# of their mean position along the chain, forward and back by turns, so that a crossing between bands goes to an
+# earlier clock and one within a band crosses less than a band. With band 0, groups keep the order of their mean
+# position along the chain. In run 019 (bands of 15 ps, with the delay cells for hold) the 7,340 crossings still
+# took 5,029 hold cells: the hold check adds the clock uncertainty and the repair its margin to the skew, so a
+# crossing with less than about 2 ps of skew to spare at FF, which a band still allows, takes a cell.
 # A buffer that the new order leaves without loads stays in place (eight in trial 014). Destroyed through the
 # database, such buffers left the timer a stale pin, and the repair after the tree stopped on it (ORD-2018).
-proc scan_reorder {chains} {
+proc scan_reorder {chains {band 0}} {
   set block [ord::get_db_block]
   for {set chain 0} {$chain < $chains} {incr chain} {
     lassign [chain_cells $block "scan_in\[$chain\]"] cells out
@@ -180,11 +188,34 @@ proc scan_reorder {chains} {
     set ranked {}
     dict for {clock members} $groups {
       set sum 0
-      foreach member $members { incr sum [lindex $member 1] }
-      lappend ranked [list [expr {double($sum) / [llength $members]}] [lmap member $members { lindex $member 0 }]]
+      set arrival 0.0
+      foreach member $members {
+        incr sum [lindex $member 1]
+        if {$band > 0} {
+          set arrival [expr {$arrival + [get_property [get_pins [[lindex $member 0] getName]/CLK] arrival_max_rise]}]
+        }
+      }
+      lappend ranked [list [expr {double($sum) / [llength $members]}] [lmap member $members { lindex $member 0 }] \
+        [expr {$arrival / [llength $members]}]]
+    }
+    set ranked [lsort -real -index 0 $ranked]
+    if {$band > 0} {
+      set latest [tcl::mathfunc::max {*}[lmap group $ranked { lindex $group 2 }]]
+      set bands {}
+      foreach group $ranked {
+        dict lappend bands [expr {int(($latest - [lindex $group 2]) / $band)}] $group
+      }
+      set ranked {}
+      set turn 0
+      foreach key [lsort -integer [dict keys $bands]] {
+        set members [dict get $bands $key]
+        if {$turn % 2} { set members [lreverse $members] }
+        lappend ranked {*}$members
+        incr turn
+      }
     }
     set order {}
-    foreach group [lsort -real -index 0 $ranked] { lappend order {*}[lindex $group 1] }
+    foreach group $ranked { lappend order {*}[lindex $group 1] }
 
     set previous [[[lindex $cells 0] findITerm SI] getNet]
     foreach inst $order {
@@ -195,6 +226,6 @@ proc scan_reorder {chains} {
     }
     $out disconnect
     $out connect $previous
-    utl::info FLW 5 "scan chain $chain: [llength $order] flops in [dict size $groups] clock groups"
+    utl::info FLW 5 "scan chain $chain: [llength $order] flops in [dict size $groups] clock groups[expr {$band > 0 ? " and [dict size $bands] bands of $band ps" : ""}]"
   }
 }

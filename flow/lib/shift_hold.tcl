@@ -15,7 +15,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $place_dont_use
 estimate_parasitics -placement
 
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 set_placement_padding -global -left 0 -right 0
 detailed_placement -max_displacement $legalize_displacement
 check_placement -verbose

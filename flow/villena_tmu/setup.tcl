@@ -84,6 +84,18 @@ set repair_cap_margin 20
 # and 749 nets of 33 to 128 loads. A limit of 32 split those too: 5,200 more cells and a 12% longer global route
 # than at 128, 266 slew misses against 1, and a detailed route that still had 211 markers in its 22nd iteration.
 set repair_max_fanout 128
+# The repair lays a net of spread loads as a chain along its Steiner tree, below the fanout limit and below the
+# trees by region above it. A net of at most tree_max_loads loads whose deepest load lies more than
+# tree_slack_levels buffers below a tree of tree_group loads a buffer is rebuilt as such a tree, its first level's
+# groups within tree_span um (flow/lib/fanout.tcl). In run 018's placement 145 nets were five buffers deep or more,
+# the net of decide in the lookup unit twelve. A bound of 256 loads (trial P1 of run 019) left the worst path's
+# other net, of 265 loads, six buffers deep; 1,100 takes the arrival and era broadcasts of 1,024 loads too,
+# and leaves out the scan enable, the core reset and the era pulse (1,162 loads and more).
+set tree_buffer BUFx6f_ASAP7_75t_L
+set tree_max_loads 1100
+set tree_group 16
+set tree_span 40.0
+set tree_slack_levels 2
 set port_buffer BUFx4_ASAP7_75t_L
 set held_inputs {scan_en test_mode}
 set tie_low_port TIELOx1_ASAP7_75t_L/L
@@ -94,6 +106,9 @@ set scan_chains 16
 set scan_last_chain_clock ring_clk
 set scan_last_chain_port ring_clk
 set scan_out_buffer BUFx2_ASAP7_75t_L
+# Bands of clock arrival (ps, at the slow corner) that the chains visit one by one after the tree
+# (scan_reorder in flow/lib/scan.tcl)
+set scan_latency_band 15
 
 # static drop, at the typical corner
 set drop_activity 0.2
@@ -113,6 +128,11 @@ set clock_leaf_sinks 16
 set clock_leaf_span 30.0
 set clock_macro_buffer BUFx8_ASAP7_75t_L
 set hold_margin 10
+# The kit's delay cells, which the placement's list of cells leaves out (*xp*), serve the hold repairs alone. The
+# resizer takes the buffer of most hold delay for its area. Before, that was BUFx2 (about 13 ps at FF, lightly
+# loaded): run 018's tree stages left 9,058 hold buffers, 4,115 of them in front of another. With these cells free
+# (run 019) they took HB4xp67 (about 30 ps) for all of their 4,907.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # Legalizing the tree and its repairs may move a cell up to 100 um across and 30 um up or down (in um). At the
 # default of 27 um the full rows of the bottom-left corner and of the macro channels could not take them.
 set legalize_displacement {100 30}
