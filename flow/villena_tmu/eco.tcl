@@ -6,8 +6,12 @@ set view_corners {ss SS tt TT ff FF}
 # Repair steps (design, vt, setup, hold). The resizer's setup repair is left out: on run 013's route the slew and
 # hold repair alone added 1,599 cells and touched 3,087 nets (trial E7), where the setup repair of run 012 had
 # added about 10,200 cells and touched about 18,000 nets. Setup is repaired by threshold voltage instead, which
-# keeps every pin where it was.
-set eco_repair {design vt hold}
+# keeps every pin where it was. In run 017 the slew and hold repair changed 1,057 cells and 2,010 nets, so every
+# net went back to the detailed router (2 h 55 min), which left 74 markers and a short between VDD and VSS where
+# the first route had left one marker. Since run 019 the hold repairs before routing take the kit's delay cells,
+# and this stage repairs threshold voltage alone, which keeps every wire; the hold and slew misses that the route
+# leaves stand at sign-off.
+set eco_repair {vt}
 set eco_setup_limits {-repair_tns 100 -max_passes 20 -skip_last_gasp}
 # Vt repair: rounds, violating endpoints taken a round, and the share of super-low-Vt cells that it stops at,
 # below the specification's 28%.
@@ -29,8 +33,9 @@ set eco_hold_setup_room 50
 # buffers, cloning gates and swapping pins would change nets whose cells stay as they are.
 set eco_moves {-skip_buffer_removal -skip_gate_cloning -skip_pin_swap}
 # Markers the route left (its DRC report): whether their nets are routed again, and reach and shift of the cells
-# moved off a supply stack (um).
-set eco_route_markers 1
+# moved off a supply stack (um). Off with the Vt repair alone, since a marker's net sends every net back to the
+# detailed router.
+set eco_route_markers 0
 set eco_marker_reach 1.0
 set eco_marker_shift 1.0
 # Guides of the rerouted nets: the box of the pins widened by a gcell or two, up to M4 for a net shorter than
