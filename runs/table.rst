@@ -547,3 +547,21 @@ SS for setup and at FF for hold, areas in um2.
      - 0
      -
      - 28,913 (65.2%)
+   * - 019
+     - RTL of commit d8a45cb, flow of commit 163fe96 (trees by location at placement, delay cells for hold, scan chains by clock arrival)
+     - global route (trial P2)
+     - -0.169
+     - -75.721
+     - -0.016
+     - 0
+     -
+     - 28,837 (65.1%)
+   * - 019
+     - same
+     - final layout (repair stage: Vt alone, route kept)
+     - -0.187
+     - -65.510
+     - -0.026
+     - 0
+     - 0 router markers
+     - 28,837 (172,546 cells), 65.1%

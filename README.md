@@ -9,7 +9,7 @@ oldest entries. The block is one flat ASAP7 layout, `villena_tmu`, for 850 MHz
 at SS (0.63 V, 100 C), with eight `fakeram7_128x64` macros in four bank tiles
 on its east side. The NIC carries four copies.
 
-![routed layout of run 017, the repair stage's new detailed route](runs/017-route.png)
+![routed layout of run 019, the first route of the block to end with no marker](runs/019-route.png)
 
 ## Targets and results
 
@@ -19,8 +19,10 @@ layout (run 015's placement and clock tree, the repair stage's slew,
 threshold-voltage and hold repairs, and a new detailed route), rows that
 name run 016 from the one started at commit bc8681a, and rows that name
 run 013 from the one started at commit 459679c. These runs are of the RTL
-before commit d8a45cb, which changed the lookup unit and was taken only to
-the global route (run 018). Release 1.0 (`doc/release-1.0.rst`) was built on run 011's layout,
+before commit d8a45cb, which changed the lookup unit. Run 019 took that RTL
+through the flow of commit 7338ac5 to a final layout whose detailed route
+ended with no marker; its sign-off run had not ended when these rows were
+written, and its stage figures are in `runs/019-placed-trees.rst`. Release 1.0 (`doc/release-1.0.rst`) was built on run 011's layout,
 whose figures its notes keep.
 
 | target | specification | measured | run |
@@ -195,8 +197,20 @@ Run 018 took the RTL of commit d8a45cb, which keeps `lkp_valid` off the
 lookup queue's enables and decodes the next segment select ahead of the
 late `decide`, to the global route: no overflow, the `lkp_valid` paths
 gone, and TNS at SS down from -117.3 to -107.2 ns there, with the worst
-slack (-0.360 ns) now on the buffer chains of `decide`'s net. HEAD's RTL
-has not been routed in detail or signed off.
+slack (-0.360 ns) now on the buffer chains of `decide`'s net.
+
+Run 019 (`runs/019-placed-trees.rst`) takes that RTL through three new
+steps. At placement, nets of up to 1,100 loads whose repair buffers form
+chains deeper than a tree needs are rebuilt as trees by location: WNS at
+SS from -0.242 to -0.130 ns there, and -0.169 ns at the global route
+against -0.360 ns. The hold repairs take the kit's delay cells (4,876
+`HB4xp67` in place of 9,058 `BUFx2`), and the scan chains visit their clock
+leaves in bands of arrival. The detailed route ended with no marker after
+22 iterations in 1 hour 56 minutes on 12 threads. The repair stage now
+changes threshold voltage alone and keeps that route (commit 7338ac5):
+setup -0.187 ns and TNS -65.5 ns at SS and hold -0.026 ns at FF at the
+final stage, with 243 slew misses listed there, which the stage no longer
+repairs.
 
 Two mutants of the control draw survive the bench. By the reasoning below,
 which is not a proof, neither changes any port in any cycle. With the bank 0
@@ -212,7 +226,11 @@ across levels does not apply.
 
 Detailed routing of this design peaked at 47.6 to 47.7 GB on 14 threads in
 its first iterations, with 23 to 31 GB of swap beside it on a 47 GB machine
-(runs 013, 014 and 015), and at 47.5 GB on 12 threads (run 017). The
-memory barely follows the thread count, so the route goes into swap at
-either count here. The whole flow with the repair stage's route and the
-sign-off run takes about 7 hours.
+(runs 013, 014 and 015), at 47.5 GB on 12 threads (run 017), and at
+48.8 GB on 12 threads in run 019's first route. The memory barely follows
+the thread count, so the route goes into swap at either count here. The
+whole flow with the repair stage's route and the sign-off run took about 7
+hours; with the repair stage keeping the first route (run 019), its stages
+from placement to the final layout took about 2 hours 50 minutes on 6 to
+14 threads, 1 hour 56 minutes of it in the detailed route, and the sign-off
+run comes on top.
