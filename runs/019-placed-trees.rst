@@ -219,15 +219,46 @@ Where the route now falls short:
   whenever ``lkp_ready`` is asserted.
 
 The hold and slew misses would need cells and wires, which this stage no
-longer changes. The sign-off run's figures are in its own section below,
-when it has ended.
+longer changes.
+
+Sign-off
+--------
+
+``make signoff`` from the repair stage on, started at commit 7338ac5 with
+``--record``: the repair stage from 04:18, the sign-off run from 04:33 to 06:06. ``SIGNOFF FAIL``, 25 checks passed.
+
+- Routing and LVS failed only on ``pending/*``: nothing failed under run
+  017's routing and LVS rows any more, so the sign-off run asked for them
+  to be removed. Its DRC deck found no marker in the 99 of 494 windows
+  that it ran on.
+- Slack, open: setup -0.187 ns at SS (846 of 56,908 endpoints, 65.5 ns in
+  all); TT and FF setup pass. Hold -0.012 ns at FF on 56 endpoints (0.219
+  ns in all, worst ``u_summary/all_order[3974]_reg/SI``), -0.006 ns at TT
+  on 7 and -0.0003 ns at SS on 1 (``lkp_data[0]`` into
+  ``u_lookup/queue_tail[0]_reg``), in both modes.
+- Electrical, open: 223 pins over the slew limit at SS, 124 at TT and 145
+  at FF, worst 0.467 ns at SS; no capacitance miss.
+- IR drop VDD 1.41%, VSS 1.24%; power 52.8 mW at TT; SLVT 2.2% (3,726 of
+  167,869 cells, ``make check-final``).
+- ``make clock-report``: ``core_clk`` at SS 459 to 553 ps of insertion,
+  93.9 ps of skew; worst register clock-pin slew 40.6 ps at TT.
+- The project's own checks passed: four-state on the final netlist, the
+  scan-shift simulation, the broken-chain test, the final check (27,605
+  flops on 16 chains) and the clock report.
+
+``signoff/pending`` now holds the slack and electrical rows at run 019's
+figures; the routing, LVS and repair-stage route rows of run 017 are
+removed.
 
 What was not done
 -----------------
 
-- The trees' upper levels were not sized or limited in span, and the
-  chains that the step leaves (up to two levels of slack, and nets above
-  1,100 loads) were not rebuilt.
+- The trees' upper levels were not sized or limited in span. In the
+  repair stage's database, 3,763 tree buffers drive first-level groups and
+  324 drive other tree buffers, on nets of 125 um half-perimeter in the
+  median and 235 um at most, each with a ``BUFx6f``. The chains that the
+  step leaves (up to two levels of slack, and nets above 1,100 loads) were
+  not rebuilt.
 - No repair of hold or slew on the route was run, so the misses above
   stand.
 - The effect of the scan bands apart from the delay cells was not measured.

@@ -565,3 +565,12 @@ SS for setup and at FF for hold, areas in um2.
      - 0
      - 0 router markers
      - 28,837 (172,546 cells), 65.1%
+   * - 019
+     - same
+     - ``make signoff`` at commit 7338ac5, SIGNOFF FAIL as run (25 passed; routing and lvs failed only on their stale pending rows; slack and electrical open)
+     - -0.187
+     - -65.5
+     - -0.012
+     - 0
+     - none in 99 of 494 windows; no routing marker, no LVS fault
+     - 25,811 (172,546 cells), 64.8%

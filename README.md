@@ -13,36 +13,34 @@ on its east side. The NIC carries four copies.
 
 ## Targets and results
 
-The block is not signed off. Rows that name run 017's `make signoff` come
-from the whole sign-off run started at commit 405faba on run 017's final
-layout (run 015's placement and clock tree, the repair stage's slew,
-threshold-voltage and hold repairs, and a new detailed route), rows that
-name run 016 from the one started at commit bc8681a, and rows that name
-run 013 from the one started at commit 459679c. These runs are of the RTL
-before commit d8a45cb, which changed the lookup unit. Run 019 took that RTL
-through the flow of commit 7338ac5 to a final layout whose detailed route
-ended with no marker; its sign-off run had not ended when these rows were
-written, and its stage figures are in `runs/019-placed-trees.rst`. Release 1.0 (`doc/release-1.0.rst`) was built on run 011's layout,
-whose figures its notes keep.
+The block is not signed off. Rows that name run 019's `make signoff` come
+from the whole sign-off run started at commit 7338ac5 on run 019's final
+layout: the RTL of commit d8a45cb, the placement's buffer trees, the delay
+cells for hold, a first detailed route that ended with no marker, and the
+repair stage's threshold-voltage step alone (`runs/019-placed-trees.rst`).
+Rows that name run 017 come from the one started at commit 405faba, on
+the RTL before commit d8a45cb, and rows that name run 013 from the one
+started at commit 459679c. Release 1.0 (`doc/release-1.0.rst`) was built
+on run 011's layout, whose figures its notes keep.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| specific-source latency, match in the first row read | at most 6 cycles | 6 cycles on the RTL and on run 017's final netlist (`FIGURE specific_latency_cycles`, idle-block directed test, four starts each), and 6 on the RTL of commit d8a45cb | bench `latency` and sign-off `gatesim` in run 017's `make signoff`; bench in run 018 |
-| wildcard-source latency, match in the first row read | at most 10 cycles | 10 cycles on the RTL and on run 017's final netlist (`FIGURE wildcard_latency_cycles`), and 10 on the RTL of commit d8a45cb | same runs |
+| specific-source latency, match in the first row read | at most 6 cycles | 6 cycles on the RTL of commit d8a45cb and on run 019's final netlist (`FIGURE specific_latency_cycles`, idle-block directed test, four starts each) | bench `latency` and sign-off `gatesim` in run 019's `make signoff` |
+| wildcard-source latency, match in the first row read | at most 10 cycles | 10 cycles on the RTL of commit d8a45cb and on run 019's final netlist (`FIGURE wildcard_latency_cycles`) | same run |
 | sustained throughput, 64 segments | 5.0 cycles a pair | 5.00 cycles a pair | bench `workload` |
-| `core_clk` at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, no negative slack | routed, sign-off's extraction, after the repair stage: WNS -0.229 ns, 467 of 56,908 endpoints, 43.9 ns in all (run 015 without the stage: -0.376 ns, 1,124 endpoints); TT -0.074 ns (72 endpoints), FF passes | run 017, `make signoff` |
-| hold at FF | no negative slack | routed, sign-off's extraction, after the repair stage's hold repair: -0.002 ns on 1 endpoint (a scan input in the summary array), TT and SS pass (run 016 without the hold repair: -0.035 ns on 187 endpoints); recovery passes | run 017, `make signoff` |
-| slew and load | the Liberty and SDC limits (320 ps slew at SS) | 1 pin over the slew limit at SS (0.322 ns, in the scoreboard), none at TT and FF; no capacitance miss (run 016: 45, 3 and 4) | run 017, `make signoff` |
-| cell count | about 150,000 at 64 segments (ceiling 300,000) | 140,857 after synthesis and 172,204 placed; at commit d8a45cb the synthesis log counts 140,477, against 140,865 for the RTL before it | run 017, sign-off and `make check-final`; run 018 |
-| outline, fixed at RTL freeze | 1.4 to 1, 56% starting utilization | die 257.742 x 186.570 um (48,087 um2), core 249.102 x 177.930 um (1.40, 44,323 um2), 53.6% at the floorplan and 65.1% final (the frozen netlist filled 55.9%) | run 017, `make check-final` |
-| SLVT share | at most 28% of cells | 1.9% (3,222 of 172,204) | run 017, `make check-final` |
-| static IR drop | 3% per rail | VDD 1.03% (7.2 mV), VSS 1.46% (10.2 mV), sign-off's drop figure at TT, on the workload's power with 1.5 mW a macro, fed at the 23 M9 pin shapes of each supply | run 017, sign-off `ir` |
+| `core_clk` at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, no negative slack | routed, sign-off's extraction, after the threshold-voltage step: WNS -0.187 ns, 846 of 56,908 endpoints, 65.5 ns in all, from the arrival broadcast into the era registers; TT and FF pass (run 017, with the slew and hold repair and a new route: -0.229 ns, 467 endpoints, and -0.074 ns at TT) | run 019, `make signoff` |
+| hold at FF | no negative slack | routed, sign-off's extraction, with no hold repair on the route: -0.012 ns on 56 endpoints (0.219 ns in all), -0.006 ns at TT (7) and -0.0003 ns at SS (1, `lkp_data[0]` into the lookup queue's tail); recovery passes (run 017, after its hold repair: -0.002 ns on 1) | run 019, `make signoff` |
+| slew and load | the Liberty and SDC limits (320 ps slew at SS) | 223 pins over the slew limit at SS, 124 at TT and 145 at FF, worst 0.467 ns at SS on the 100 loads of one `AND2x6` in the lookup unit; no capacitance miss (run 017, after its slew repair: 1 pin) | run 019, `make signoff` |
+| cell count | about 150,000 at 64 segments (ceiling 300,000) | 140,469 after synthesis (sign-off's count) and 172,546 placed and routed | run 019, sign-off and the final stage |
+| outline, fixed at RTL freeze | 1.4 to 1, 56% starting utilization | die 257.742 x 186.570 um (48,087 um2), core 249.102 x 177.930 um (1.40, 44,323 um2), 53.6% at the floorplan and 64.8% final (the frozen netlist filled 55.9%) | run 019, `make check-final` |
+| SLVT share | at most 28% of cells | 2.2% (3,726 of 167,869) | run 019, `make check-final` |
+| static IR drop | 3% per rail | VDD 1.41%, VSS 1.24%, sign-off's drop figure at TT, on the workload's power with 1.5 mW a macro, fed at the 23 M9 pin shapes of each supply | run 019, sign-off `ir` |
 | line and branch coverage, all bench runs together | at least 90% each | lines 100% (913 of 913), branches 99.7% (359 of 360). The one arm not reached is the saturation of the error counters at 0xFFFF, which needs 65,536 counted events, more than the 40 s of bench time allow. Two points that no input reaches are excluded, with their reasons, in the sign-off configuration. | run 013, `make signoff` |
 | bench run time, twelve runs together | under 40 s | 32.2 s, and 38.3 s in an earlier run of the same sources on a busier machine | `signoff run signoff/villena_tmu.toml --only bench -j 4` at commit efe91bc |
-| routing | no overflow, routed clean | global route with no overflow at per-layer reserves. Run 015's detailed route left 1 marker after 24 iterations in 1 h 41 min. The repair stage's new detailed route on its guides, with 1,057 cells changed, left 74 after 24 iterations in 2 h 55 min on 12 threads, 70 of them in one window of the summary array. Sign-off's routing check reads those 74, 41 of them shorts, and its LVS 3 groups of shorted nets, one of them joining VDD and VSS. Its DRC deck found no marker in the 99 of 494 windows that it ran on. | run 017, `make signoff` |
-| clock tree | clock-pin slew at most 60 ps at TT (sign-off's bar for ASAP7) | `core_clk` at SS: insertion 447 to 538 ps, skew 90.7 ps; worst register clock-pin slew 36.3 ps at TT, no pin over; `ring_clk` at SS 157 to 178 ps, skew 21.7 ps (`make clock-report`) | run 017 |
-| power on the workload | | 52.4 mW at TT (52.4 mW in run 016) | run 017, sign-off `power` |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks passed. Routing, lvs, slack and electrical are open, each with its row in `signoff/pending`. | run 017, `make signoff` started at commit 405faba |
+| routing | no overflow, routed clean | global route with no overflow at per-layer reserves; the detailed route ended with no marker after 22 iterations in 1 h 56 min on 12 threads, and the repair stage keeps it. Sign-off's routing and LVS checks find nothing (their rows were still pending from run 017 and are removed), and its DRC deck found no marker in the 99 of 494 windows that it ran on. | run 019, `make signoff` |
+| clock tree | clock-pin slew at most 60 ps at TT (sign-off's bar for ASAP7) | `core_clk` at SS: insertion 459 to 553 ps, skew 93.9 ps; worst register clock-pin slew 40.6 ps at TT, no pin over; `ring_clk` at SS 145 to 154 ps, skew 9.0 ps (`make clock-report`) | run 019 |
+| power on the workload | | 52.8 mW at TT (52.4 mW in run 017) | run 019, sign-off `power` |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL as run, 25 checks passed: routing and lvs failed only because their rows from run 017 no longer matched anything (they are removed), and slack and electrical are open, each with its row in `signoff/pending` | run 019, `make signoff` started at commit 7338ac5 |
 
 The planned size is about 150,000 cells at 64 segments, three times the
 first estimate of 50,000. The per-slot arrival stamps that exact wildcard
@@ -186,12 +184,10 @@ to -0.002 ns on one endpoint and the slew misses to one, but the route left
 74 markers where run 015's had left one: 70 lie in one crowded window of
 the summary array, which took 415 of the hold buffers.
 
-The last whole sign-off run, run 017's, ended SIGNOFF OPEN with 25 checks
-passed. What is open stands in `signoff/pending`: 74 routing markers and 3
-LVS short groups (one joining VDD and VSS) from the new route, setup
--0.229 ns at SS and -0.074 ns at TT, hold -0.002 ns at FF on one endpoint,
-and one slew miss at SS. Run 016's layout had one short and no supply
-short, but 187 hold and 45 slew misses. The block is not signed off.
+Run 017's sign-off run ended SIGNOFF OPEN with 25 checks passed: 74
+routing markers and 3 LVS short groups (one joining VDD and VSS) from the
+new route, setup -0.229 ns at SS and -0.074 ns at TT, hold -0.002 ns at FF
+on one endpoint, and one slew miss at SS.
 
 Run 018 took the RTL of commit d8a45cb, which keeps `lkp_valid` off the
 lookup queue's enables and decodes the next segment select ahead of the
@@ -210,7 +206,12 @@ leaves in bands of arrival. The detailed route ended with no marker after
 changes threshold voltage alone and keeps that route (commit 7338ac5):
 setup -0.187 ns and TNS -65.5 ns at SS and hold -0.026 ns at FF at the
 final stage, with 243 slew misses listed there, which the stage no longer
-repairs.
+repairs. Its sign-off run, the last whole one, passed 25 checks and found
+no routing marker and no LVS fault. It printed SIGNOFF FAIL only because
+the routing and LVS rows of run 017 still stood in `signoff/pending` with
+nothing under them; they are removed. What is open stands there: setup
+-0.187 ns at SS (846 endpoints), hold -0.012 ns at FF (56 endpoints), and
+223 slew misses at SS. The block is not signed off.
 
 Two mutants of the control draw survive the bench. By the reasoning below,
 which is not a proof, neither changes any port in any cycle. With the bank 0
