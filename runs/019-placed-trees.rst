@@ -214,9 +214,10 @@ Where the route now falls short:
   the placement's estimate: the worst, 471 ps at SS, are the 100 loads of
   ``u_lookup/_11761_``, an ``AND2x6`` with no buffer, within 33 by 15 um,
   which the step did not touch.
-- The worst hold paths run from the ``lkp_data`` ports into
-  ``u_lookup/queue_tail`` (-23.8 ps at FF), which since commit d8a45cb loads
-  whenever ``lkp_ready`` is asserted.
+- In the stage's own report before the repair, the worst hold paths run
+  from the ``lkp_data`` ports into ``u_lookup/queue_tail`` (-23.8 ps at
+  FF), which since commit d8a45cb loads whenever ``lkp_ready`` is asserted.
+  Sign-off's worst at FF is a scan input (below).
 
 The hold and slew misses would need cells and wires, which this stage no
 longer changes.
