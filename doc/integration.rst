@@ -9,14 +9,13 @@ places each of them as a hard block from the views below. The ports and
 registers are described in the Villena-TMU interface document, and the
 construction of the block in the Villena-TMU block plan.
 
-The block is not signed off. The latest whole sign-off run, run 017's,
-ended SIGNOFF OPEN with 25 checks passed. The items that it left open
-(routing, LVS, setup and hold, and slew) are listed in ``signoff/pending``.
-Its layout has 74 routing markers and a short between VDD and VSS, so the
-views were not rebuilt from it. The timing models were written from run
-016's layout, which is run 015's route with 2,593 cells changed to their
-super-low-Vt flavour by the repair stage; other figures in
-this document are those of run 013 unless a run is named.
+The block is not signed off. The latest whole sign-off run, run 019's,
+passed 25 checks and found no routing marker and no LVS fault; what it
+left open (setup at SS, hold at FF, TT and SS, and slew) is listed in
+``signoff/pending``. The views in ``build/villena_tmu/handoff/`` were
+written from run 019's final layout (``make handoff`` after its sign-off
+run); other figures in this document are those of run 013 unless a run is
+named.
 Release 1.0 carried run 011's layout, and its notes keep that run's
 figures.
 
