@@ -100,21 +100,16 @@ sign-off run's `rebuilt` check holds it equal to the one just built.
 power for the team that places the block. The views carry the layout as it
 stands, which is not signed off.
 
-The timing models were last built and read back from run 016's final
-database, whose route has one short against run 017's 74 markers and
-supply short; they were not rebuilt from run 017. `make handoff-open
-FLOW_THREADS=14` built the views from run 016's final database after its
-sign-off run: the abstract, netlist, SDC and pin order
-within `make signoff` (the pin order equal to the committed one, sign-off's
-`rebuilt` check), and the SS, TT and FF timing models one after another in
-about 5 minutes. The fresh sessions then read the views in about 5 minutes.
-Each found the outline of 257.742 x 186.570 um with 350 signal pins and the
-supply pins on M9, linked the netlist against the platform and the timing
-model, and read the SPEF. The worst setup slack that a user of the netlist
-and SPEF reads is -0.224 ns at SS, -0.069 ns at TT and none at FF, 6 and 5
-ps better than sign-off's at SS and TT. The worst path starts at the port
-`lkp_valid`, and the views' SDC leaves out the interface budgets' driving
-cell; that this accounts for the difference was not checked.
+The views were last built from run 019's final database: the abstract,
+netlist, SDC and pin order within its `make signoff` (the pin order equal
+to the committed one, sign-off's `rebuilt` check), and the SS, TT and FF
+timing models after it (`make handoff FLOW_THREADS=8`), one after another
+in about 11 minutes. `make handoff-open FLOW_THREADS=8` then read them in
+fresh sessions in about 6 minutes. Each found the outline of 257.742 x
+186.570 um with 350 signal pins and the supply pins on M9, linked the
+netlist against the platform and the timing model, and read the SPEF. The
+worst setup slack that a user of the netlist and SPEF reads is -0.187 ns
+at SS, sign-off's figure, and none at TT and FF.
 
 ## Documents
 
