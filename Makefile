@@ -9,7 +9,7 @@ CONFIG := signoff/villena_tmu.toml
 -include flow/flow.mk
 -include model/model.mk
 
-.PHONY: help test ci function function-full unit smoke fourstate fourstate-final signoff
+.PHONY: help test ci function function-full unit smoke fourstate fourstate-final retime signoff
 
 help:
 	@echo "make test       unit benches and the sign-off function checks (lock, design, bench)"
@@ -36,9 +36,13 @@ fourstate-final: $(STAGE_DIR)/6_final.odb
 unit:
 	$(MAKE) -C tests/unit BUILD=$(abspath $(BUILD))/unit
 
-test: unit smoke fourstate function
+# the classifier's registered era pulse proven equal to the compare it replaced, and the proof failing on a bad copy
+retime:
+	$(MAKE) -C tests/retime run bad BUILD=$(abspath $(BUILD))/retime
 
-ci: unit smoke fourstate function-full test-withdrawn ci-flow
+test: unit retime smoke fourstate function
+
+ci: unit retime smoke fourstate function-full test-withdrawn ci-flow
 
 # The whole block to GDS, then the sign-off command and, beside it, the project's own checks on the final layout.
 # Every check runs, and the target fails at the end if any of them did.

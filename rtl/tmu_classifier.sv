@@ -125,7 +125,23 @@ module tmu_classifier #(
     end
   end
 
-  assign crossing = counting & (arrival_count[9:0] == 10'h3ff);
+  // The crossing of a multiple of 1,024 arrivals comes from a flop too, set from the count that the next cycle
+  // holds: it is high in the cycles in which the counter steps from a count whose low ten bits are all ones, as
+  // counting & (arrival_count[9:0] == 10'h3ff) is, and it reaches the era registers of every slot without the
+  // compare ahead of it.
+  logic [9:0] count_next;
+  logic       crossing_next;
+
+  assign count_next = counting ? arrival_count[9:0] + 10'd1 : arrival_count[9:0];
+  assign crossing_next = take & (count_next == 10'h3ff);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      crossing <= 1'b0;
+    end else begin
+      crossing <= crossing_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
