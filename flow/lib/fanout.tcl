@@ -55,8 +55,9 @@ proc iterm_item {iterm} {
 }
 
 # Nets driven by a cell other than a repair buffer, with at most max_loads loads and no port among them, whose
-# deepest load lies more than slack_levels below a tree of max_group loads a buffer, get a tree by location.
-proc rebuild_chained_nets {buffer_cell max_loads max_group max_span_um slack_levels} {
+# deepest load lies more than slack_levels below a tree of max_group loads a buffer, get a tree by location:
+# buffer_cell drives the loads, and upper_cell the levels above, whose groups span up to the whole net.
+proc rebuild_chained_nets {buffer_cell upper_cell max_loads max_group max_span_um slack_levels} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set max_span [expr {round($max_span_um * $dbu)}]
@@ -83,6 +84,8 @@ proc rebuild_chained_nets {buffer_cell max_loads max_group max_span_um slack_lev
   set removed 0
   set inserted 0
   set master [[ord::get_db] findMaster $buffer_cell]
+  set upper_master [[ord::get_db] findMaster $upper_cell]
+  if {$master eq "NULL" || $upper_master eq "NULL"} { utl::error FLW 133 "no master $buffer_cell or $upper_cell" }
   set index 0
   while {[$block findInst "tree_buffer$index"] ne "NULL"} { incr index }
   foreach entry $found {
@@ -119,7 +122,7 @@ proc rebuild_chained_nets {buffer_cell max_loads max_group max_span_um slack_lev
         set x [expr {double($x) / [llength $group] / $dbu}]
         set y [expr {double($y) / [llength $group] / $dbu}]
         # built through the database, since the timer's names of some pins differ from the database's
-        set buffer [odb::dbInst_create $block $master "tree_buffer$index"]
+        set buffer [odb::dbInst_create $block [expr {$level == 0 ? $master : $upper_master}] "tree_buffer$index"]
         set buffered [odb::dbNet_create $block "tree_net$index"]
         if {$buffer eq "NULL" || $buffered eq "NULL"} { utl::error FLW 131 "no new cell or net tree_buffer$index" }
         [$buffer findITerm A] connect $net

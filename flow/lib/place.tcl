@@ -43,7 +43,7 @@ estimate_parasitics -placement
 set_max_fanout $repair_max_fanout [current_design]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 # chains of the repair on nets under the fanout limit become trees by location, and the repair runs again on them
-rebuild_chained_nets $tree_buffer $tree_max_loads $tree_group $tree_span $tree_slack_levels
+rebuild_chained_nets $tree_buffer $tree_upper_buffer $tree_max_loads $tree_group $tree_span $tree_slack_levels
 estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 [get_ports $held_inputs]

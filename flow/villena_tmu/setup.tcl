@@ -79,6 +79,8 @@ set repair_timing_limits {-repair_tns 0 -max_passes 20 -skip_last_gasp}
 # estimate sees as short (percent).
 set repair_slew_margin 20
 set repair_cap_margin 20
+# wire RC of signal nets in the estimates before routing (flow/lib/rc.tcl), in kohm and pF per um
+set signal_wire_rc {-resistance 6.5E-02 -capacitance 1.73323E-01}
 # The placement's repair splits nets of more loads than this into trees by region. The netlist has 24 nets of over
 # 256 loads (the era and arrival broadcasts of the summary array have 916 to 1,178), which otherwise became chains,
 # and 749 nets of 33 to 128 loads. A limit of 32 split those too: 5,200 more cells and a 12% longer global route
@@ -89,10 +91,15 @@ set repair_max_fanout 128
 # tree_slack_levels buffers below a tree of tree_group loads a buffer is rebuilt as such a tree, its first level's
 # groups within tree_span um (flow/lib/fanout.tcl). In run 018's placement 145 nets were five buffers deep or more,
 # the net of decide in the lookup unit twelve. A bound of 256 loads (trial P1 of run 019) left the worst path's
-# other net, of 265 loads, six buffers deep; 1,100 takes the arrival and era broadcasts of 1,024 loads too,
-# and leaves out the scan enable, the core reset and the era pulse (1,162 loads and more).
+# other net, of 265 loads, six buffers deep; 1,100 took the arrival and era broadcasts of 1,024 loads too. The
+# era pulse (1,162 loads) comes from a flop since run 020, and 1,200 takes it as well; the scan enable and the
+# core reset (2,931 loads and more) stay out.
 set tree_buffer BUFx6f_ASAP7_75t_L
-set tree_max_loads 1100
+# The levels above the first drive up to 16 buffers across the net's whole span: in run 019 the worst setup path
+# went through one such BUFx6f with 70.7 fF (97 ps at SS), and three of them drove nets with slew misses (up to
+# 235 um across).
+set tree_upper_buffer BUFx12f_ASAP7_75t_L
+set tree_max_loads 1200
 set tree_group 16
 set tree_span 40.0
 set tree_slack_levels 2
