@@ -121,12 +121,14 @@ $(STAGE_DIR)/6_final.odb: $(STAGE_DIR)/5_3_eco.odb $(call stamps,$(OPENROAD_COMM
 
 # The layer properties list the LEFs relative to the DEF's folder, so the GDS is streamed from there.
 GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
-GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 
 gds: $(STAGE_DIR)/6_final.gds
 
-$(STAGE_DIR)/klayout.lyt: $(PLATFORM_DIR)/.done
+$(STAGE_DIR)/klayout.lyt: $(PLATFORM_DIR)/.done $(call stamps,flow/flow.mk)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $@ --lef-files $(GDS_LEFS) --reference-dir $(STAGE_DIR)
 

@@ -15,6 +15,12 @@ source $::env(FLOW_DIR)/lib/rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $place_dont_use
 unset_dont_use $fast_cells
+# the slower flavours that the hold step may take, read here if the database has no cell of them yet
+foreach vt $hold_vts {
+  if {[[ord::get_db] findMaster HB1xp67_ASAP7_75t_$vt] eq "NULL"} {
+    read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+}
 
 # routed parasitics, extracted in a session of their own
 foreach corner [dict keys $view_corners] {
@@ -66,7 +72,7 @@ for {set round 0} {$round < $eco_clock_rounds} {incr round} {
 }
 utl::info FLW 101 "$clock_resized clock buffers and gates sized up for register clock-pin slew over $eco_clock_slew ps"
 
-# the repair steps that eco_repair names (design, vt, setup, hold), in that order
+# the repair steps that eco_repair names (design, vt, setup, hold, holdvt), in that order
 if {"design" in $eco_repair} {
   repair_design
 }
@@ -81,6 +87,9 @@ if {"hold" in $eco_repair} {
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin {*}$eco_moves
   set_dont_use $hold_cells
   utl::info FLW 117 "[mend_hold] hold buffers inserted in front of single endpoints"
+}
+if {"holdvt" in $eco_repair} {
+  utl::info FLW 121 "[swap_vt_for_hold] cells changed to a slower flavour on hold paths"
 }
 
 # Markers that the route left, when eco_route_markers is set: every signal net in one is routed again, and

@@ -86,3 +86,77 @@ proc mend_hold {} {
   utl::info FLW 116 "[llength $paths] hold endpoints below zero after the mending"
   return $total
 }
+
+# Hold repair by threshold voltage: the cells on the data path of each endpoint whose hold slack, at any corner, lies
+# below eco_hold_vt_margin change to the next slower flavour of the same footprint and pin shapes (SL to L, L to R),
+# so that the routed wiring stays as it is. A cell changes only while its setup slack, the worst over its pins,
+# is above eco_hold_vt_setup_room. Registers, clock gates and the clock tree keep their flavour. A round takes every
+# such endpoint, worst first, one path each; the step stops when no endpoint is left, a round changes nothing, or
+# after eco_hold_vt_rounds rounds.
+proc hold_path_cells {path} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} continue
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst eq "NULL"} continue
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TIE)} $master]} continue
+    if {[string match clkbuf* $name] || [string match clknet* $name] || [string match delaybuf* $name] ||
+        [string match *leafbuf* $name] || [string match *macrobuf* $name]} continue
+    lappend cells $inst
+  }
+  return $cells
+}
+
+proc cell_setup_slack {inst} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set pins [get_pins -quiet [$iterm getName]]
+    if {![llength $pins]} continue
+    set slack [get_property $pins slack_max]
+    if {$slack ne "" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+proc swap_vt_for_hold {} {
+  global eco_hold_vt_rounds eco_hold_vt_margin eco_hold_vt_setup_room
+  set db [ord::get_db]
+  set slower {SL L L R}
+  set total 0
+  for {set round 1} {$round <= $eco_hold_vt_rounds} {incr round} {
+    set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $eco_hold_vt_margin -sort_by_slack]
+    if {![llength $paths]} break
+    set swapped 0
+    set no_room 0
+    set done [dict create]
+    foreach path $paths {
+      foreach inst [hold_path_cells $path] {
+        set name [$inst getName]
+        if {[dict exists $done $name]} continue
+        dict set done $name 1
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavour]} continue
+        set target [dict get $slower $flavour]
+        if {[$db findMaster $stem$target] eq "NULL"} continue
+        if {[cell_setup_slack $inst] <= $eco_hold_vt_setup_room} {
+          incr no_room
+          continue
+        }
+        replace_cell $name $stem$target
+        incr swapped
+      }
+    }
+    incr total $swapped
+    set left [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]]
+    utl::info FLW 122 "hold Vt round $round: [llength $paths] endpoints under the margin, $swapped cells slowed, $no_room without setup room, $left endpoints below zero after it, worst hold [format %.4f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns, worst setup [format %.4f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns"
+    if {!$swapped} break
+  }
+  return $total
+}

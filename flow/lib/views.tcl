@@ -6,9 +6,10 @@ set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 if {![info exists view_corners]} { set view_corners {ss SS ff FF} }
 define_corners {*}[dict keys $view_corners]
 foreach {corner tag} $view_corners {
-  foreach vt $timing_vts {
+  foreach vt [concat $timing_vts [expr {[info exists hold_vts] ? $hold_vts : {}}]] {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
-      read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_2?????.lib]
+      # the kit has two dates of some regular-Vt views; sign-off reads the first
+      read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_2?????.lib]] 0]
     }
   }
   foreach macro $macro_masters {

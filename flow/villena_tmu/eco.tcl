@@ -3,15 +3,15 @@
 # The stage times all three corners, so that its hold repair sees TT too (run 015: hold -0.028 ns at TT on 74
 # endpoints beside -0.035 ns at FF).
 set view_corners {ss SS tt TT ff FF}
-# Repair steps (design, vt, setup, hold). The resizer's setup repair is left out: on run 013's route the slew and
+# Repair steps (design, vt, setup, hold, holdvt). The resizer's setup repair is left out: on run 013's route the slew and
 # hold repair alone added 1,599 cells and touched 3,087 nets (trial E7), where the setup repair of run 012 had
 # added about 10,200 cells and touched about 18,000 nets. Setup is repaired by threshold voltage instead, which
 # keeps every pin where it was. In run 017 the slew and hold repair changed 1,057 cells and 2,010 nets, so every
 # net went back to the detailed router (2 h 55 min), which left 74 markers and a short between VDD and VSS where
 # the first route had left one marker. Since run 019 the hold repairs before routing take the kit's delay cells,
-# and this stage repairs threshold voltage alone, which keeps every wire; the hold and slew misses that the route
-# leaves stand at sign-off.
-set eco_repair {vt}
+# and this stage repairs by threshold voltage alone, which keeps every wire: setup by the faster flavour (vt) and,
+# since run 020, hold by the slower (holdvt). The slew misses that the route leaves stand at sign-off.
+set eco_repair {vt holdvt}
 set eco_setup_limits {-repair_tns 100 -max_passes 20 -skip_last_gasp}
 # Vt repair: rounds, violating endpoints taken a round, and the share of super-low-Vt cells that it stops at,
 # below the specification's 28%.
@@ -24,6 +24,12 @@ set eco_vt_share 0.25
 # the 3 ps that cleared every endpoint in a probe on the route as it was, since the stage's detailed route lays
 # every wire again.
 set eco_hold_margin 6
+# Hold repair by threshold voltage (holdvt): endpoints under the margin (ps) at any corner, rounds, and the setup
+# slack (ps) that a cell must have to be slowed. Run 019's sign-off left 56 endpoints at FF down to -12 ps, and an
+# HB4xp67 on such a path is 6 to 7 ps slower at FF in its regular-Vt flavour than in low Vt.
+set eco_hold_vt_margin 2.0
+set eco_hold_vt_rounds 6
+set eco_hold_vt_setup_room 30.0
 # Endpoints that the hold repair leaves get a buffer in front of the pin: its cell, the rounds, and the setup
 # slack (ps) that the pin must keep for it.
 set eco_hold_buffer BUFx2_ASAP7_75t_L

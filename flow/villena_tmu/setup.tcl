@@ -18,6 +18,9 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 
 # views
 set timing_vts {L SL}
+# The repair stage slows short paths by changing their cells to the regular-Vt flavour of the same footprint, so
+# its Liberty is read in every session, and its LEF by the repair stage when a cell first needs it.
+set hold_vts {R}
 set macro_masters {fakeram7_128x64}
 
 # floorplan
