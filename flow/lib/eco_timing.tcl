@@ -90,10 +90,12 @@ proc mend_hold {} {
 # Hold repair by threshold voltage: the cells on the data path of each endpoint whose hold slack, at any corner, lies
 # below eco_hold_vt_margin change to the next slower flavour of the same footprint and pin shapes (SL to L, L to R),
 # so that the routed wiring stays as it is. A cell changes only while its setup slack, the worst over its pins,
-# is above eco_hold_vt_setup_room. Registers, clock gates and the clock tree keep their flavour. A round takes every
-# such endpoint, worst first, one path each; the step stops when no endpoint is left, a round changes nothing, or
-# after eco_hold_vt_rounds rounds.
+# is above eco_hold_vt_setup_room. Clock gates, the clock tree and the capturing register keep their flavour; the
+# launching register changes only if its cell matches eco_hold_vt_registers, since a scan input fed straight from
+# the previous register of its chain has no other cell to slow. A round takes every such endpoint, worst first, one
+# path each; the step stops when no endpoint is left, a round changes nothing, or after eco_hold_vt_rounds rounds.
 proc hold_path_cells {path} {
+  global eco_hold_vt_registers
   set block [ord::get_db_block]
   set cells {}
   foreach point [get_property $path points] {
@@ -104,7 +106,8 @@ proc hold_path_cells {path} {
     if {$inst eq "NULL"} continue
     set name [$inst getName]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TIE)} $master]} continue
+    if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TIE)} $master] &&
+        !([llength $cells] == 0 && [lsearch -glob $eco_hold_vt_registers $master] >= 0)} continue
     if {[string match clkbuf* $name] || [string match clknet* $name] || [string match delaybuf* $name] ||
         [string match *leafbuf* $name] || [string match *macrobuf* $name]} continue
     lappend cells $inst
@@ -136,26 +139,38 @@ proc swap_vt_for_hold {} {
     set swapped 0
     set no_room 0
     set done [dict create]
+    # The paths' cells are all read before any other query of the timer, and changed after: a setup slack or a
+    # change drops the paths that the timer found, and reading a dropped path stops the session (seen on run
+    # 019's repair database).
+    set path_cells {}
     foreach path $paths {
       foreach inst [hold_path_cells $path] {
         set name [$inst getName]
         if {[dict exists $done $name]} continue
         dict set done $name 1
-        set master [[$inst getMaster] getName]
-        if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavour]} continue
-        set target [dict get $slower $flavour]
-        if {[$db findMaster $stem$target] eq "NULL"} continue
-        if {[cell_setup_slack $inst] <= $eco_hold_vt_setup_room} {
-          incr no_room
-          continue
-        }
-        replace_cell $name $stem$target
-        incr swapped
+        lappend path_cells $inst
       }
+    }
+    set paths [llength $paths]
+    set chosen {}
+    foreach inst $path_cells {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavour]} continue
+      set target [dict get $slower $flavour]
+      if {[$db findMaster $stem$target] eq "NULL"} continue
+      if {[cell_setup_slack $inst] <= $eco_hold_vt_setup_room} {
+        incr no_room
+        continue
+      }
+      lappend chosen [list [$inst getName] $stem$target]
+    }
+    foreach entry $chosen {
+      replace_cell {*}$entry
+      incr swapped
     }
     incr total $swapped
     set left [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]]
-    utl::info FLW 122 "hold Vt round $round: [llength $paths] endpoints under the margin, $swapped cells slowed, $no_room without setup room, $left endpoints below zero after it, worst hold [format %.4f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns, worst setup [format %.4f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns"
+    utl::info FLW 122 "hold Vt round $round: $paths endpoints under the margin, $swapped cells slowed, $no_room without setup room, $left endpoints below zero after it, worst hold [format %.4f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns, worst setup [format %.4f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns"
     if {!$swapped} break
   }
   return $total

@@ -30,6 +30,10 @@ set eco_hold_margin 6
 set eco_hold_vt_margin 2.0
 set eco_hold_vt_rounds 6
 set eco_hold_vt_setup_room 30.0
+# Launching registers that the step may slow: in a probe on run 019's route, 18 of the 25 endpoints that it left
+# below zero were scan inputs fed straight from the previous register of the chain. The regular-Vt SDFHx1 is 6 to
+# 7 ps slower from clock to QN at FF.
+set eco_hold_vt_registers {SDFH*}
 # Endpoints that the hold repair leaves get a buffer in front of the pin: its cell, the rounds, and the setup
 # slack (ps) that the pin must keep for it.
 set eco_hold_buffer BUFx2_ASAP7_75t_L
