@@ -6,6 +6,14 @@ set stage 6_final
 set_thread_count $::env(THREADS)
 
 read_db $out/5_3_eco.odb
+# The hold step's regular-Vt cells need fillers of their own implant beside them (DPL-0050 without).
+foreach vt $hold_vts {
+  foreach filler {FILLER FILLERxp5} {
+    if {[[ord::get_db] findMaster ${filler}_ASAP7_75t_$vt] ne "NULL"} {
+      lappend fill_cells ${filler}_ASAP7_75t_$vt
+    }
+  }
+}
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
