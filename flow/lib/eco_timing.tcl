@@ -3,8 +3,8 @@
 # not be used on the routed database here: in OpenROAD 26Q2 its first swap stops the session with a segmentation
 # fault inside the global router's callback (probes on run 015's final database, with and without placement
 # estimates loaded before the extracted parasitics).
-# Each round takes up to eco_vt_paths violating endpoints, worst first, one path each, and swaps every cell of the
-# low-Vt flavour on them. It stops when no violating path is left, a round swaps nothing, or the super-low-Vt cells
+# Each round takes up to eco_vt_paths endpoints under eco_vt_margin, worst first, one path each, and swaps every cell
+# of the low-Vt flavour on them. It stops when no such path is left, a round swaps nothing, or the super-low-Vt cells
 # would pass eco_vt_share of all cells.
 proc vt_flavour_cells {} {
   set all 0
@@ -19,7 +19,7 @@ proc vt_flavour_cells {} {
 }
 
 proc swap_vt_on_paths {} {
-  global eco_vt_rounds eco_vt_paths eco_vt_share
+  global eco_vt_rounds eco_vt_paths eco_vt_share eco_vt_margin
   set db [ord::get_db]
   set block [ord::get_db_block]
   lassign [vt_flavour_cells] fast all
@@ -27,7 +27,7 @@ proc swap_vt_on_paths {} {
   set total 0
   for {set round 1} {$round <= $eco_vt_rounds} {incr round} {
     set paths [find_timing_paths -path_delay max -group_path_count $eco_vt_paths -endpoint_path_count 1 \
-      -slack_max 0.0 -sort_by_slack]
+      -slack_max $eco_vt_margin -sort_by_slack]
     if {![llength $paths]} break
     set swapped 0
     foreach path $paths {
@@ -50,7 +50,7 @@ proc swap_vt_on_paths {} {
       }
     }
     incr total $swapped
-    utl::info FLW 112 "Vt round $round: [llength $paths] violating paths, $swapped cells swapped, worst setup slack [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, $fast of $all cells super-low-Vt"
+    utl::info FLW 112 "Vt round $round: [llength $paths] paths under the margin, $swapped cells swapped, worst setup slack [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, $fast of $all cells super-low-Vt"
     if {!$swapped} break
   }
   return $total

@@ -18,6 +18,10 @@ set eco_setup_limits {-repair_tns 100 -max_passes 20 -skip_last_gasp}
 set eco_vt_rounds 12
 set eco_vt_paths 2000
 set eco_vt_share 0.25
+# Setup margin of the Vt step (ps). The stage times three corners in one session, and there run 020's last path
+# under zero at SS in a session of that corner alone (-2.0 ps, append_segment[2] into decided_snapshot_order[4],
+# its two registers still low-Vt) was not among the step's violating paths.
+set eco_vt_margin 10.0
 # Hold margin on the routed parasitics (ps): the repair works on the same extraction as sign-off (run 013's
 # slacks before the repair equalled sign-off's), so the 10 ps of the earlier stages, which cover the estimate,
 # would only add buffers (1,358 endpoints within 10 ps on run 013's route against 83 below zero). It is more than
