@@ -34,7 +34,7 @@ proc swap_vt_on_paths {} {
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
         if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} continue
-        set inst [$block findInst [get_full_name $cell]]
+        set inst [sta::sta_to_db_inst $cell]
         if {$inst eq "NULL"} continue
         set master [[$inst getMaster] getName]
         if {![regexp {^(.*_ASAP7_75t_)L$} $master -> stem]} continue
@@ -102,7 +102,7 @@ proc hold_path_cells {path} {
     set pin [get_property $point pin]
     if {[get_property $pin direction] ne "output"} continue
     if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} continue
-    set inst [$block findInst [get_full_name $cell]]
+    set inst [sta::sta_to_db_inst $cell]
     if {$inst eq "NULL"} continue
     set name [$inst getName]
     set master [[$inst getMaster] getName]
