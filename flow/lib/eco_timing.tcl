@@ -106,8 +106,13 @@ proc hold_path_cells {path} {
     if {$inst eq "NULL"} continue
     set name [$inst getName]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TIE)} $master] &&
-        !([llength $cells] == 0 && [lsearch -glob $eco_hold_vt_registers $master] >= 0)} continue
+    if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TIE)} $master]} {
+      set launching 0
+      foreach pattern $eco_hold_vt_registers {
+        if {[llength $cells] == 0 && [string match $pattern $master]} { set launching 1 }
+      }
+      if {!$launching} continue
+    }
     if {[string match clkbuf* $name] || [string match clknet* $name] || [string match delaybuf* $name] ||
         [string match *leafbuf* $name] || [string match *macrobuf* $name]} continue
     lappend cells $inst
