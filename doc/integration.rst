@@ -9,13 +9,13 @@ places each of them as a hard block from the views below. The ports and
 registers are described in the Villena-TMU interface document, and the
 construction of the block in the Villena-TMU block plan.
 
-The block is not signed off. The latest whole sign-off run, run 019's,
-passed 25 checks and found no routing marker and no LVS fault; what it
-left open (setup at SS, hold at FF, TT and SS, and slew) is listed in
-``signoff/pending``. The views in ``build/villena_tmu/handoff/`` were
-written from run 019's final layout (``make handoff`` after its sign-off
-run); other figures in this document are those of run 013 unless a run is
-named.
+The block is not signed off. The latest whole sign-off run, run 020's,
+ended SIGNOFF OPEN with 27 checks passed: setup passes at every corner,
+and what it left open (hold at FF and TT on 17 endpoints, and slew) is
+listed in ``signoff/pending``. The views in ``build/villena_tmu/handoff/``
+were written from run 020's final layout (the abstract within its
+``make signoff``, the timing models beside its sign-off run); other
+figures in this document are those of run 013 unless a run is named.
 Release 1.0 carried run 011's layout, and its notes keep that run's
 figures.
 
@@ -77,6 +77,14 @@ latest whole sign-off run, so ``make signoff`` must be run before
 
 The macro cells in the GDS are empty, because the kit's ``fakeram7_128x64``
 has no layout.
+
+The netlist and the GDS use three of the kit's cell flavours: low Vt
+(``_L``) for most cells, super-low Vt (``_SL``) on the paths that the
+repair stage sped up, and, since run 020, regular Vt (``_R``) on short
+paths that it slowed for hold (523 cells in run 020, 228 of them scan
+registers, with their fillers).
+Flat timing or a GDS merge at the parent needs the LEF, the Liberty and
+the GDS of all three; the timing models need none of them.
 
 Outline and pins
 ----------------

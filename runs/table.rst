@@ -574,3 +574,39 @@ SS for setup and at FF for hold, areas in um2.
      - 0
      - none in 99 of 494 windows; no routing marker, no LVS fault
      - 25,811 (172,546 cells), 64.8%
+   * - 020
+     - RTL of commit 7c88993 (era pulse from a flop), flow of commit 5b96af2 (wires at 65 ohm/um before routing, ``BUFx12f`` above the trees' first level, trees up to 1,200 loads)
+     - placement
+     - -0.058
+     - -3.745
+     - -0.008
+     -
+     -
+     - 26,531 (158,581 cells), 59.9%
+   * - 020
+     - same
+     - global route
+     - -0.066
+     - -6.405
+     - -0.017
+     - 0
+     -
+     - 29,230 (175,683 cells), 65.9%
+   * - 020
+     - same, repair stage of commit ddef64b (Vt for setup, slower flavours for hold, route kept)
+     - final layout
+     - 0.010
+     - 0.000
+     - -0.014
+     - 0
+     - 0 router markers after 21 iterations
+     - 29,230 (175,683 cells), 65.9%
+   * - 020
+     - same
+     - ``make signoff`` at commit ddef64b, SIGNOFF OPEN (27 passed; slack open on hold alone, electrical open)
+     - 0.009
+     - 0.0
+     - -0.014
+     - 0
+     - DRC, LVS and routing pass
+     - 26,204 (170,998 cells), 65.6%

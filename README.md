@@ -9,38 +9,40 @@ oldest entries. The block is one flat ASAP7 layout, `villena_tmu`, for 850 MHz
 at SS (0.63 V, 100 C), with eight `fakeram7_128x64` macros in four bank tiles
 on its east side. The NIC carries four copies.
 
-![routed layout of run 019, the first route of the block to end with no marker](runs/019-route.png)
+![routed layout of run 020, whose detailed route ended with no marker](runs/020-route.png)
 
 ## Targets and results
 
-The block is not signed off. Rows that name run 019's `make signoff` come
-from the whole sign-off run started at commit 7338ac5 on run 019's final
-layout: the RTL of commit d8a45cb, the placement's buffer trees, the delay
-cells for hold, a first detailed route that ended with no marker, and the
-repair stage's threshold-voltage step alone (`runs/019-placed-trees.rst`).
-Rows that name run 017 come from the one started at commit 405faba, on
-the RTL before commit d8a45cb, and rows that name run 013 from the one
-started at commit 459679c. Release 1.0 (`doc/release-1.0.rst`) was built
-on run 011's layout, whose figures its notes keep.
+The block is not signed off. Rows that name run 020's `make signoff` come
+from the whole sign-off run started at commit ddef64b on run 020's final
+layout: the RTL of commit 7c88993 (the era pulse from a flop), wires
+estimated with their vias before routing, a first detailed route that ended
+with no marker, and the repair stage's threshold-voltage steps for setup and
+hold, which keep that route (`runs/020-registered-era-pulse.rst`). Rows
+that name run 019 come from the one started at commit 7338ac5, rows that
+name run 017 from the one started at commit 405faba, and rows that name run
+013 from the one started at commit 459679c. Release 1.0
+(`doc/release-1.0.rst`) was built on run 011's layout, whose figures its
+notes keep.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| specific-source latency, match in the first row read | at most 6 cycles | 6 cycles on the RTL of commit d8a45cb and on run 019's final netlist (`FIGURE specific_latency_cycles`, idle-block directed test, four starts each) | bench `latency` and sign-off `gatesim` in run 019's `make signoff` |
-| wildcard-source latency, match in the first row read | at most 10 cycles | 10 cycles on the RTL of commit d8a45cb and on run 019's final netlist (`FIGURE wildcard_latency_cycles`) | same run |
+| specific-source latency, match in the first row read | at most 6 cycles | 6 cycles on the RTL of commit 7c88993 (`FIGURE specific_latency_cycles`, idle-block directed test, four starts each); sign-off's gate-level simulation of run 020's final netlist passed (24 of 24 items) | bench `latency` and sign-off `gatesim` in run 020's `make signoff` |
+| wildcard-source latency, match in the first row read | at most 10 cycles | 10 cycles on the RTL of commit 7c88993 (`FIGURE wildcard_latency_cycles`) | same run |
 | sustained throughput, 64 segments | 5.0 cycles a pair | 5.00 cycles a pair | bench `workload` |
-| `core_clk` at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, no negative slack | routed, sign-off's extraction, after the threshold-voltage step: WNS -0.187 ns, 846 of 56,908 endpoints, 65.5 ns in all, from the arrival broadcast into the era registers; TT and FF pass (run 017, with the slew and hold repair and a new route: -0.229 ns, 467 endpoints, and -0.074 ns at TT) | run 019, `make signoff` |
-| hold at FF | no negative slack | routed, sign-off's extraction, with no hold repair on the route: -0.012 ns on 56 endpoints (0.219 ns in all), -0.006 ns at TT (7) and -0.0003 ns at SS (1, `lkp_data[0]` into the lookup queue's tail); recovery passes (run 017, after its hold repair: -0.002 ns on 1) | run 019, `make signoff` |
-| slew and load | the Liberty and SDC limits (320 ps slew at SS) | 223 pins over the slew limit at SS, 124 at TT and 145 at FF, worst 0.467 ns at SS on the 100 loads of one `AND2x6` in the lookup unit; no capacitance miss (run 017, after its slew repair: 1 pin) | run 019, `make signoff` |
-| cell count | about 150,000 at 64 segments (ceiling 300,000) | 140,469 after synthesis (sign-off's count) and 172,546 placed and routed | run 019, sign-off and the final stage |
-| outline, fixed at RTL freeze | 1.4 to 1, 56% starting utilization | die 257.742 x 186.570 um (48,087 um2), core 249.102 x 177.930 um (1.40, 44,323 um2), 53.6% at the floorplan and 64.8% final (the frozen netlist filled 55.9%) | run 019, `make check-final` |
-| SLVT share | at most 28% of cells | 2.2% (3,726 of 167,869) | run 019, `make check-final` |
-| static IR drop | 3% per rail | VDD 1.41%, VSS 1.24%, sign-off's drop figure at TT, on the workload's power with 1.5 mW a macro, fed at the 23 M9 pin shapes of each supply | run 019, sign-off `ir` |
+| `core_clk` at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, no negative slack | routed, sign-off's extraction, after the repair stage's Vt steps: WNS +0.009 ns, no endpoint misses; TT and FF pass (run 019: -0.187 ns, 846 endpoints, from the arrival compare into the era registers) | run 020, `make signoff` |
+| hold at FF | no negative slack | routed, sign-off's extraction, after the repair stage's hold step (532 cells slowed in place): -0.014 ns on 16 endpoints (0.061 ns in all), 14 of them scan inputs fed straight from a register that the step had already slowed; -0.0005 ns at TT (1); SS passes; recovery passes (run 019, with no hold repair on the route: -0.012 ns on 56) | run 020, `make signoff` |
+| slew and load | the Liberty and SDC limits (320 ps slew at SS) | 244 pins over the slew limit at SS, 66 at TT and 65 at FF, worst 0.621 ns at SS on a net of the placement trees' upper levels; no capacitance miss (run 019: 223, 124 and 145, worst 0.467 ns) | run 020, `make signoff` |
+| cell count | about 150,000 at 64 segments (ceiling 300,000) | 140,550 after synthesis (sign-off's count) and 170,998 placed and routed | run 020, sign-off and `make check-final` |
+| outline, fixed at RTL freeze | 1.4 to 1, 56% starting utilization | die 257.742 x 186.570 um (48,087 um2), core 249.102 x 177.930 um (1.40, 44,323 um2), 53.7% at the floorplan and 65.6% final (the frozen netlist filled 55.9%) | run 020, `make check-final` |
+| SLVT share | at most 28% of cells | 1.0% (1,699 of 171,006); 523 cells are regular-Vt, from the hold step | run 020, `make check-final` and the final netlist |
+| static IR drop | 3% per rail | VDD 1.35%, VSS 1.11%, sign-off's drop figure at TT, on the workload's power with 1.5 mW a macro, fed at the 23 M9 pin shapes of each supply | run 020, sign-off `ir` |
 | line and branch coverage, all bench runs together | at least 90% each | lines 100% (913 of 913), branches 99.7% (359 of 360). The one arm not reached is the saturation of the error counters at 0xFFFF, which needs 65,536 counted events, more than the 40 s of bench time allow. Two points that no input reaches are excluded, with their reasons, in the sign-off configuration. | run 013, `make signoff` |
 | bench run time, twelve runs together | under 40 s | 32.2 s, and 38.3 s in an earlier run of the same sources on a busier machine | `signoff run signoff/villena_tmu.toml --only bench -j 4` at commit efe91bc |
-| routing | no overflow, routed clean | global route with no overflow at per-layer reserves; the detailed route ended with no marker after 22 iterations in 1 h 56 min on 12 threads, and the repair stage keeps it. Sign-off's routing and LVS checks find nothing (their rows were still pending from run 017 and are removed), and its DRC deck found no marker in the 99 of 494 windows that it ran on. | run 019, `make signoff` |
-| clock tree | clock-pin slew at most 60 ps at TT (sign-off's bar for ASAP7) | `core_clk` at SS: insertion 459 to 553 ps, skew 93.9 ps; worst register clock-pin slew 40.6 ps at TT, no pin over; `ring_clk` at SS 145 to 154 ps, skew 9.0 ps (`make clock-report`) | run 019 |
-| power on the workload | | 52.8 mW at TT (52.4 mW in run 017) | run 019, sign-off `power` |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL as run, 25 checks passed: routing and lvs failed only because their rows from run 017 no longer matched anything (they are removed), and slack and electrical are open, each with its row in `signoff/pending` | run 019, `make signoff` started at commit 7338ac5 |
+| routing | no overflow, routed clean | global route with no overflow at per-layer reserves; the detailed route ended with no marker after 21 iterations in 2 h 18 min on 12 threads, and the repair stage keeps it; sign-off's routing (6 of 6), DRC (3 of 3) and LVS (7 of 7) checks pass | run 020, `make signoff` |
+| clock tree | clock-pin slew at most 60 ps at TT (sign-off's bar for ASAP7) | `core_clk` at SS: insertion 448 to 555 ps, skew 107.1 ps; worst register clock-pin slew 35.7 ps at TT, no pin over; `ring_clk` at SS 152 to 185 ps, skew 33.5 ps (`make clock-report`) | run 020 |
+| power on the workload | | 52.9 mW at TT (52.8 mW in run 019) | run 020, sign-off `power` |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed: slack (hold alone: 16 endpoints at FF, 1 at TT) and electrical (slew) are open, each with its row in `signoff/pending` (run 019: SIGNOFF FAIL as run, 25 passed) | run 020, `make signoff` started at commit ddef64b |
 
 The planned size is about 150,000 cells at 64 segments, three times the
 first estimate of 50,000. The per-slot arrival stamps that exact wildcard
@@ -62,7 +64,10 @@ The test command, which CI runs:
 
     make ci
 
-It runs the unit benches, the smoke bench at 64 and 32 segments, the
+It runs the unit benches, the retiming proof of the classifier's era pulse
+(`make retime`: Yosys proves by induction that the registered pulse equals
+the compare it replaced, and the same proof fails on a copy whose pulse
+fires one count early), the smoke bench at 64 and 32 segments, the
 four-state reset check, the sign-off function checks (lock, design, bench,
 mutants and coverage), the withdrawn-macro test, and the flow through global
 placement with the floorplan check and `signoff run --early` on the placed
@@ -100,16 +105,15 @@ sign-off run's `rebuilt` check holds it equal to the one just built.
 power for the team that places the block. The views carry the layout as it
 stands, which is not signed off.
 
-The views were last built from run 019's final database: the abstract,
+The views were last built from run 020's final database: the abstract,
 netlist, SDC and pin order within its `make signoff` (the pin order equal
 to the committed one, sign-off's `rebuilt` check), and the SS, TT and FF
-timing models after it (`make handoff FLOW_THREADS=8`), one after another
-in about 11 minutes. `make handoff-open FLOW_THREADS=8` then read them in
-fresh sessions in about 6 minutes. Each found the outline of 257.742 x
-186.570 um with 350 signal pins and the supply pins on M9, linked the
-netlist against the platform and the timing model, and read the SPEF. The
-worst setup slack that a user of the netlist and SPEF reads is -0.187 ns
-at SS, sign-off's figure, and none at TT and FF.
+timing models beside its sign-off run (three threads, 12:16 to 12:25).
+Run 019's views were read back in fresh sessions (`make handoff-open`),
+which found the outline of 257.742 x 186.570 um with 350 signal pins and
+the supply pins on M9 and read -0.187 ns at SS, sign-off's figure; for run
+020's views `make handoff-open` was started after its sign-off run, and its
+result is not recorded here.
 
 ## Documents
 
@@ -124,10 +128,12 @@ at SS, sign-off's figure, and none at TT and FF.
 ## Status
 
 The RTL was frozen at commit 79ca224, and later changes need a reason from
-a report, a review or a failing test. It has changed once since, at commit
+a report, a review or a failing test. It has changed twice since: at commit
 d8a45cb, in two statements of the lookup unit, for the worst setup paths of
-runs 016 and 017 (`runs/018-lookup-late-enables.rst`). The ports behave as
-before. The outline is fixed with it (die 257.742 x 186.570 um, core
+runs 016 and 017 (`runs/018-lookup-late-enables.rst`), and at commit
+7c88993, where the classifier's era pulse comes from a flop set from the
+next cycle's count, for 798 of run 019's 846 setup misses
+(`runs/020-registered-era-pulse.rst`). The ports behave as before. The outline is fixed with it (die 257.742 x 186.570 um, core
 249.102 x 177.930 um). The RTL passes all twelve bench runs, the mutant check
 and the coverage check.
 
@@ -208,6 +214,25 @@ nothing under them; they are removed. What is open stands there: setup
 -0.187 ns at SS (846 endpoints), hold -0.012 ns at FF (56 endpoints), and
 223 slew misses at SS. The block is not signed off.
 
+Run 020 (`runs/020-registered-era-pulse.rst`) takes the RTL of commit
+7c88993, with the era pulse from a flop, through three more changes. Signal
+wires are estimated at 65 ohm/um before routing, the trees' upper levels
+take `BUFx12f`, and the era pulse gets a tree too: WNS at SS -0.058 ns at
+placement and -0.066 ns at the global route (run 019: -0.130 and -0.169).
+The detailed route again ended with no marker, after 21 iterations in
+2 hours 18 minutes on 12 threads. The repair stage keeps it: setup by the
+super-low-Vt flavour (406 cells) and, new, hold by the slower flavour of
+the same footprint, low-Vt or regular-Vt (532 cells, 228 of them scan
+registers whose scan input follows straight on the previous register). The
+final stage reads setup +0.010 ns at SS and hold -0.014 ns at FF, and 244
+slew misses that moved from the many-load nets to segment enables and the
+trees' upper levels.
+Its sign-off run, the last whole one, ended SIGNOFF OPEN with 27 checks
+passed: setup passes at every corner, and only hold (16 endpoints at FF, to
+-0.014 ns, and 1 at TT, 14 of them scan inputs whose launching register is
+already regular-Vt) and slew (244 pins at SS) stay open in
+`signoff/pending`. The block is not signed off.
+
 Two mutants of the control draw survive the bench. By the reasoning below,
 which is not a proof, neither changes any port in any cycle. With the bank 0
 read-valid register stuck at 1, lane 0 loads the same macro output at the
@@ -223,7 +248,8 @@ across levels does not apply.
 Detailed routing of this design peaked at 47.6 to 47.7 GB on 14 threads in
 its first iterations, with 23 to 31 GB of swap beside it on a 47 GB machine
 (runs 013, 014 and 015), at 47.5 GB on 12 threads (run 017), and at
-48.8 GB on 12 threads in run 019's first route. The memory barely follows
+48.8 GB on 12 threads in run 019's first route and at 47.7 GB on 12
+threads in run 020's, with up to 22 GB of swap. The memory barely follows
 the thread count, so the route goes into swap at either count here. The
 whole flow with the repair stage's route and the sign-off run took about 7
 hours; with the repair stage keeping the first route (run 019), its stages
