@@ -2,8 +2,9 @@
 ============================================================================================
 
 Run 020 takes a new RTL (commit 7c88993) from synthesis through the flow of
-commits 5b96af2, 9147aea and 689e764 to the final layout and the whole
-sign-off run. Each change comes from a probe of run 019's layout or its
+commits 5b96af2 (placement), 9147aea and 689e764 (the route; the hold step
+first written) and 8ba0977, 59f98c7, 70b9d11 and ddef64b (repair and final
+stages, below) to the final layout and the whole sign-off run. Each change comes from a probe of run 019's layout or its
 sign-off reports.
 
 The era pulse from a flop

@@ -222,8 +222,8 @@ placement and -0.066 ns at the global route (run 019: -0.130 and -0.169).
 The detailed route again ended with no marker, after 21 iterations in
 2 hours 18 minutes on 12 threads. The repair stage keeps it: setup by the
 super-low-Vt flavour (406 cells) and, new, hold by the slower flavour of
-the same footprint, low-Vt or regular-Vt (532 cells, 228 of them scan
-registers whose scan input follows straight on the previous register). The
+the same footprint, low-Vt or regular-Vt (532 cells, 228 of them
+registers that feed the next scan input of their chain straight). The
 final stage reads setup +0.010 ns at SS and hold -0.014 ns at FF, and 244
 slew misses that moved from the many-load nets to segment enables and the
 trees' upper levels.
