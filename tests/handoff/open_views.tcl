@@ -6,7 +6,8 @@ set design villena_tmu
 
 # abstract, read with the platform only and nothing of the flow's setup
 read_lef $lef_dir/asap7_tech_1x_201209.lef
-foreach vt {L SL} {
+# the netlist holds low, super-low and, from the repair stage's hold step, regular-Vt cells
+foreach vt {L SL R} {
   read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $lef_dir/fakeram7_128x64.lef
@@ -37,9 +38,9 @@ puts [format "abstract: %s %.3f x %.3f um, %d signal pins, supply pins on %s, ob
   [lsort -unique $supply_layers] [lsort -unique $obstruction_layers]]
 
 # timing model, beside the kit's own views of the same corner
-foreach vt {L SL} {
+foreach vt {L SL R} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_2?????.lib]
+    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_2?????.lib]] 0]
   }
 }
 read_liberty $lib_dir/fakeram7_128x64.lib

@@ -109,11 +109,14 @@ The views were last built from run 020's final database: the abstract,
 netlist, SDC and pin order within its `make signoff` (the pin order equal
 to the committed one, sign-off's `rebuilt` check), and the SS, TT and FF
 timing models beside its sign-off run (three threads, 12:16 to 12:25).
-Run 019's views were read back in fresh sessions (`make handoff-open`),
-which found the outline of 257.742 x 186.570 um with 350 signal pins and
-the supply pins on M9 and read -0.187 ns at SS, sign-off's figure; for run
-020's views `make handoff-open` was started after its sign-off run, and its
-result is not recorded here.
+`make handoff-open FLOW_THREADS=8` then read them in fresh sessions in
+about 7 minutes, with the platform's low, super-low and regular-Vt views
+(the regular-Vt ones added to `tests/handoff/open_views.tcl` this run, since
+its first try stopped on the first regular-Vt filler). Each found the
+outline of 257.742 x 186.570 um with 350 signal pins and the supply pins on
+M9, linked the netlist against the platform and the timing model, and read
+the SPEF. A user of the netlist and SPEF reads no negative setup slack at
+SS, TT or FF, as in sign-off.
 
 ## Documents
 
